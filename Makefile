@@ -119,24 +119,28 @@ place-%: gpl-%
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/detail_place.tcl
 
 # CLOCK TREE AND ROUTING
+# The top hangs each slice's clock pin early by the routed slice's own mean
+# register clock arrival at SS, which the slice's view stage measures.
+CTS_INPUTS_comacchio_lb := $(ABSTRACT)/lb_slice_latency_slow.txt
+CTS_ENV_comacchio_lb = SLICE_CLOCK_LATENCY=$$(cat $(ABSTRACT)/lb_slice_latency_slow.txt)
 cts-%: place-%
 	@$(STAGE) --name cts-$* \
 	  --stamp $(BUILD)/$*/stamps/cts --log $(BUILD)/$*/logs/cts.log \
-	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/cts.tcl \
+	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/cts.tcl flow/$*/cts.tcl $(wildcard flow/$*/repair.tcl) $(CTS_INPUTS_$*) \
 	  --outputs $(BUILD)/$*/5_cts.odb \
-	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/cts.tcl
+	  -- $(call stage_env,$*) $(CTS_ENV_$*) $(OPENROAD) flow/scripts/cts.tcl
 
 grt-%: cts-%
 	@$(STAGE) --name grt-$* \
 	  --stamp $(BUILD)/$*/stamps/grt --log $(BUILD)/$*/logs/grt.log \
-	  --inputs $(BUILD)/$*/5_cts.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/global_route.tcl flow/$*/route.tcl \
+	  --inputs $(BUILD)/$*/5_cts.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/global_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/5_1_grt.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/global_route.tcl
 
 route-%: grt-%
 	@$(STAGE) --name route-$* \
 	  --stamp $(BUILD)/$*/stamps/route --log $(BUILD)/$*/logs/route.log \
-	  --inputs $(BUILD)/$*/5_1_grt.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_route.tcl flow/$*/route.tcl \
+	  --inputs $(BUILD)/$*/5_1_grt.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/6_route.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/detail_route.tcl
 
@@ -146,8 +150,8 @@ GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 final-%: route-%
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/6_route.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/gds.sh \
-	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds \
+	  --inputs $(BUILD)/$*/6_route.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh \
+	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
 	  -- bash -c '$(call stage_env,$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(GDS_FILES)" flow/scripts/gds.sh'
 
@@ -157,8 +161,8 @@ abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice
 abstract-slow-lb_slice abstract-fast-lb_slice: abstract-%-lb_slice: final-lb_slice
 	@$(STAGE) --name abstract-$*-lb_slice \
 	  --stamp $(BUILD)/lb_slice/stamps/abstract_$* --log $(BUILD)/lb_slice/logs/abstract_$*.log \
-	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl \
-	  --outputs $(ABSTRACT)/lb_slice_$*.lib \
+	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
+	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
 	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(LIBS_FAST_lb_slice))" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
@@ -211,3 +215,20 @@ ci:
 pictures: place-comacchio_lb
 	convert $(BUILD)/lb_slice/reports/place.png -resize 420x -colors 32 runs/lb_slice_place.png
 	convert $(BUILD)/comacchio_lb/reports/place.png -resize 200x -colors 32 runs/comacchio_lb_place.png
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each, then the project's own
+# checks. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+-include checks.mk flat.mk
+
+OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
+  check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases
+
+.PHONY: signoff
+signoff: final-lb_slice abstract-lb_slice final-comacchio_lb
+	@failed=""; \
+	signoff run signoff/lb_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/lb_slice || failed="$$failed signoff:lb_slice"; \
+	signoff run signoff/comacchio_lb.toml -j $(NUM_CORES) --out $(BUILD)/signoff/comacchio_lb || failed="$$failed signoff:comacchio_lb"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"

@@ -379,6 +379,35 @@ Clocks
 - The SRAM clocks are taken early from the register tree, as set out under
   Timing budgets.
 
+Clock trees
+~~~~~~~~~~~
+
+Both levels build the register tree with the tree builder, with the SRAM
+clock pins off the tree. Each SRAM then gets a buffer beside its clock pin,
+fed from the tap of the register tree that lands it about 60 ps before the
+registers' mean arrival. Clock wires are estimated on M5, where the tree is
+routed, and sink clusters are held to 40 um.
+
+The slice's registers sit 363 ps after its ``clk`` pin at SS and 208 ps at FF
+(routed slice, undriven pin). The slice's view stage measures this figure,
+and the top's tree uses it as follows:
+
+- The slices' clock pins stay off the top's main tree. Left on it, the tree
+  builder balanced them by their views' clock tree paths and pulled the top
+  registers to 751 ps, and the clock gates' enables then lost 300 ps.
+- A root buffer beside the ``clk`` port drives one repeated line to each
+  slice's clock pin, with a buffer at least every 70 um, because an
+  unbuffered 300 um line took 270 ps.
+- While the slices' registers come later than the top registers' mean,
+  buffers go at the root of the top's main tree. While a slice's registers
+  come earlier, buffers go in front of its clock pin. Each slice ends within
+  15 ps of the mean.
+
+The cost is insertion delay. The top registers sit near 650 ps at SS, and the
+5% derates on that common path, which a port path does not get back, add
+about 60 ps to the hold of every port register. Hold buffers on the ports
+make this up, at both levels.
+
 Resets
 ------
 

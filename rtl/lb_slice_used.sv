@@ -31,20 +31,30 @@ module lb_slice_used (
   // GROUPS
   for (genvar g = 0; g < 32; g++) begin : g_group
     logic        gclk;
+    logic        reset_q;
     logic [31:0] bits_q;
+
+    // A register of the reset for each group, beside its gate: one register
+    // feeding all 32 gates through a buffer tree missed setup at the gates'
+    // enables by 17 ps (runs/signoff_r4.rst). It holds the group in reset one
+    // cycle longer than rst_n, while the engine still clears the table. The
+    // keep attribute stops synthesis merging the 32 equal registers.
+    (* keep *) always_ff @(posedge clk) begin
+      reset_q <= rst_n;
+    end
 
     // The gate opens on the engine's registered state alone, because the
     // bank grant comes late and the gate's clock arrives early in the tree
     lb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (set_group[g] | write_open[g] | ~rst_n),
+      .enable     (set_group[g] | write_open[g] | ~reset_q),
       .test_enable(scan_en),
       .gclk       (gclk)
     );
 
     // A hit sets the bit even when the engine clears it on the same edge
     always_ff @(posedge gclk) begin
-      if (!rst_n) begin
+      if (!reset_q) begin
         bits_q <= '0;
       end else begin
         for (int j = 0; j < 32; j++) begin

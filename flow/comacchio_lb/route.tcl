@@ -2,3 +2,4 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+source $::env(FLOW_DIR)/$::env(LEVEL)/repair.tcl

@@ -10,12 +10,19 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, far from
-# the registers' arrival. They are hung on the register tree afterwards.
+# the registers' arrival. The macros that the level lists in tapped_macros
+# are hung on the register tree afterwards.
+source $::env(FLOW_DIR)/$::env(LEVEL)/cts.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master_name [[$inst getMaster] getName]
+  set tapped 0
+  foreach pattern $tapped_macros {
+    if {[string match $pattern $master_name]} { set tapped 1 }
+  }
+  if {[[$inst getMaster] isBlock] && $tapped} {
     set iterm [$inst findITerm clk]
     lappend srams [list $inst [$iterm getNet]]
     $iterm disconnect
@@ -24,20 +31,70 @@ foreach inst [$block getInsts] {
 
 # TREE
 set buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# A leaf of 7 sinks behind a gate reached 60.5 ps of slew at TT with the
+# automatic 50 um clusters (runs/signoff_r4.rst); 40 um keeps leaf wires shorter.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MEAN ARRIVAL AT THE REGISTERS
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
+# Over the registers of clk, the clock of the table path and of the slices
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  puts [format "Register clock arrival: mean %.1f ps over %d pins" [expr {$total / $count}] $count]
+  return [expr {$total / $count}]
 }
-set mean [expr {$total / $count}]
-puts [format "Register clock arrival: mean %.1f ps over %d pins" $mean $count]
+set mean [register_mean]
+
+# ROOT DELAY FOR HARDENED SLICES
+# A slice's registers sit SLICE_CLOCK_LATENCY after its clock pin, so its pin
+# must come that much before the top registers' mean. Where the top's own tree
+# is shorter than that, a chain of buffers at the root of the top's tree
+# delays the top's registers, and the slices are fed from the chain's first
+# buffer. The earliest slice pin is taken as the first buffer's input plus
+# 70 ps: that buffer, the slice's own buffer and the wire to it.
+set slice_offset [expr {[info exists ::env(SLICE_CLOCK_LATENCY)] ? $::env(SLICE_CLOCK_LATENCY) : 0.0}]
+set has_slices 0
+foreach entry $srams {
+  if {![string match "fakeram*" [[[lindex $entry 0] getMaster] getName]]} { set has_slices 1 }
+}
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set chain {}
+if {$has_slices && $slice_offset > 0} {
+  set port_net [[$block findBTerm clk] getNet]
+  set root_pin [lindex [$port_net getITerms] 0]
+  set port_arrival [get_property [get_pins [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]] arrival_max_rise]
+  lassign [[$root_pin getInst] getLocation] root_x root_y
+  set required [expr {$slice_offset + $port_arrival + 70.0}]
+  puts [format "Slices need the registers' mean at %.1f ps or later (clock port %.1f ps)" $required $port_arrival]
+  set tail_net $port_net
+  while {$mean < $required && [llength $chain] < 24} {
+    set index [llength $chain]
+    set net [odb::dbNet_create $block slice_root_delay_$index]
+    $net setSigType CLOCK
+    set sinks [lmap iterm [$tail_net getITerms] { if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $chain_master slice_root_buffer_$index]
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set tail_net $net
+    estimate_parasitics -placement
+    set mean [register_mean]
+  }
+  puts [format "Root delay: %d buffers, registers' mean %.1f ps" [llength $chain] $mean]
+}
 set reports $::env(RESULT_DIR)/reports
 file mkdir $reports
 set mean_file [open $reports/clock_mean.txt w]
@@ -52,12 +109,12 @@ close $mean_file
 # A hardened slice is hung the same way, earlier by its own mean internal
 # latency (SLICE_CLOCK_LATENCY, in ps, from the slice's tree stage).
 set sram_offset 60.0
-set slice_offset [expr {[info exists ::env(SLICE_CLOCK_LATENCY)] ? $::env(SLICE_CLOCK_LATENCY) : 0.0}]
 set taps {}
 foreach inst [$block getInsts] {
   # The delay buffers at the root come first in the tree and give the earliest taps
   set name [$inst getName]
-  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*_clk" $name]} continue
+  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*_clk" $name] \
+      && ![string match "slice_root_buffer_0" $name]} continue
   set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
   lappend taps [list $inst [get_property $output arrival_max_rise]]
 }
@@ -122,12 +179,19 @@ foreach entry $srams {
   incr index
 }
 
+# Level steps on the finished tree, such as trimming the slices' arrival
+if {[info procs trim_tree] ne ""} {
+  trim_tree
+}
+
 estimate_parasitics -placement
-foreach entry $srams {
-  set inst [lindex $entry 0]
+set mean [register_mean]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
   set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  puts [format "%s clock arrival %.1f ps, %.1f ps before the registers' mean" [$inst getName] \
-    $arrival [expr {$mean - $arrival}]]
+  set inside [expr {[string match "fakeram*" [[$inst getMaster] getName]] ? 0.0 : $slice_offset}]
+  puts [format "%s clock arrival %.1f ps, inside %.1f ps, %.1f ps before the registers' mean" [$inst getName] \
+    $arrival $inside [expr {$mean - $arrival - $inside}]]
 }
 
 # REPAIR AFTER THE TREE

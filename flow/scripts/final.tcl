@@ -17,7 +17,8 @@ write_verilog $::env(RESULT_DIR)/final.v
 
 # TIMING ON EXTRACTED PARASITICS
 # One corner at a time, since the rules give one set of RC for ASAP7
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef_file $::env(RESULT_DIR)/final.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
 puts "FINAL SLACK"
 report_wns -max -digits 1
 report_tns -max -digits 1

@@ -1,0 +1,1 @@
+set tapped_macros {fakeram_*}
