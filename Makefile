@@ -147,10 +147,22 @@ route-%: grt-%
 # FINAL DATABASE AND GDS
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-final-%: route-%
+# ECO ON THE ROUTED LEVELS
+# Repair on the extracted wires: hold buffers taken off the input paths that
+# miss setup, then slew, setup and hold repair, and the changed nets routed
+# again. The final stage takes the result.
+eco-%: route-%
+	@$(STAGE) --name eco-$* \
+	  --stamp $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/logs/eco.log \
+	  --inputs $(BUILD)/$*/6_route_unfilled.odb $(SDC_$*) flow/scripts/libraries.tcl \
+	    flow/scripts/eco.tcl flow/scripts/extraction.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
+	  --outputs $(BUILD)/$*/6_eco.odb \
+	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/eco.tcl
+
+final-%: eco-%
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/6_route.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh \
+	  --inputs $(BUILD)/$*/6_eco.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh \
 	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
 	  -- bash -c '$(call stage_env,$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(GDS_FILES)" flow/scripts/gds.sh'
@@ -165,6 +177,19 @@ abstract-slow-lb_slice abstract-fast-lb_slice: abstract-%-lb_slice: final-lb_sli
 	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
 	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(LIBS_FAST_lb_slice))" \
+	    $(OPENROAD) flow/scripts/abstract.tcl
+
+# TOP VIEWS
+# The top's SDC drives its clock port, so these arcs include that driver.
+abstract-comacchio_lb: abstract-slow-comacchio_lb abstract-fast-comacchio_lb
+
+abstract-slow-comacchio_lb abstract-fast-comacchio_lb: abstract-%-comacchio_lb: final-comacchio_lb
+	@$(STAGE) --name abstract-$*-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/abstract_$* --log $(BUILD)/comacchio_lb/logs/abstract_$*.log \
+	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
+	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib \
+	  -- $(call stage_env,comacchio_lb) VIEW_CORNER=$* \
+	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_comacchio_lb),$(LIBS_FAST_comacchio_lb))" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI
@@ -216,11 +241,27 @@ pictures: place-comacchio_lb
 	convert $(BUILD)/lb_slice/reports/place.png -resize 420x -colors 32 runs/lb_slice_place.png
 	convert $(BUILD)/comacchio_lb/reports/place.png -resize 200x -colors 32 runs/comacchio_lb_place.png
 
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC of both levels, and the slice's LEF abstract and
+# Liberty views, collected in one folder for chip integration.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: final-comacchio_lb abstract-lb_slice abstract-comacchio_lb
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lb_slice $(HANDOFF)/comacchio_lb
+	cp $(BUILD)/lb_slice/final.gds $(BUILD)/lb_slice/final.v $(BUILD)/lb_slice/final.spef \
+	  $(ABSTRACT)/lb_slice.lef $(ABSTRACT)/lb_slice_slow.lib $(ABSTRACT)/lb_slice_fast.lib \
+	  $(SDC_lb_slice) $(SHIFT_SDC_lb_slice) $(HANDOFF)/lb_slice/
+	cp $(BUILD)/comacchio_lb/final.gds $(BUILD)/comacchio_lb/final.v $(BUILD)/comacchio_lb/final.spef \
+	  $(BUILD)/comacchio_lb/abstract/comacchio_lb.lef $(BUILD)/comacchio_lb/abstract/comacchio_lb_slow.lib \
+	  $(BUILD)/comacchio_lb/abstract/comacchio_lb_fast.lib $(SDC_comacchio_lb) $(SHIFT_SDC_comacchio_lb) $(HANDOFF)/comacchio_lb/
+	@ls -l $(HANDOFF)/*
+
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, then the project's own
 # checks. Every step runs even when an earlier one fails, and the target
 # fails if any did.
--include checks.mk flat.mk
+include checks.mk flat.mk
 
 OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
   check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases

@@ -165,7 +165,8 @@ Power
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` builds these views from a clean checkout and collects them
+in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -175,25 +176,28 @@ The Makefile builds these views from a clean checkout.
      - notes
    * - GDS
      - top, slice
-     - the top's GDS contains the slices
+     - the top's GDS refers to ``lb_slice`` and the SRAMs by name, and the
+       slice's GDS goes beside it
    * - LEF abstract
      - top, slice
      - pins, obstructions and supply pins
    * - Liberty
      - top, slice
-     - one file per corner, SS and FF
+     - one file per corner, SS and FF, each written in a session of its own;
+       the slice's view has no driver on ``clk``, and the top's arcs include
+       the ``BUFx4`` that its SDC puts on ``clk``
    * - netlist
      - top, slice
      - Verilog
    * - SPEF
      - top, slice
-     - one file per corner
+     - one file serves both corners, since ASAP7 has one set of RC rules
    * - SDC
      - top, slice
      - one file per mode, ``func`` and ``shift``
 
-The flat timing reports, the pin plan in the LEF and the budgets in these notes
-go with the views.
+The flat timing reports (``make flat-timing``), the pin plan in the LEF and
+the budgets in these notes go with the views.
 
 Estimates
 ---------

@@ -25,27 +25,26 @@ module lb_slice_hash (
     return crc;
   endfunction
 
-  // The CRC is affine in the key, so each bucket bit is the parity of a fixed key mask plus a constant
-  function automatic logic [8:0][95:0] bucket_masks(input logic [31:0] poly);
-    logic [8:0][95:0] masks;
+  // The CRC is affine in the key, so each bucket bit is the parity of a fixed key mask plus a constant.
+  // Each bit has its own mask parameter, because Icarus takes no packed array parameters.
+  function automatic logic [95:0] bucket_mask(input logic [31:0] poly, input int j);
+    logic [95:0] mask;
     logic [31:0] column;
     for (int k = 0; k < 96; k++) begin
       column = crc_run(96'(1) << k, poly, 32'h0);
-      for (int j = 0; j < 9; j++) begin
-        masks[j][k] = column[j];
-      end
+      mask[k] = column[j];
     end
-    return masks;
+    return mask;
   endfunction
 
-  localparam logic [8:0][95:0] MASK0 = bucket_masks(POLY_CRC32C);
-  localparam logic [8:0][95:0] MASK1 = bucket_masks(POLY_CRC32);
   localparam logic [31:0] BASE0 = ~crc_run(96'h0, POLY_CRC32C, 32'hFFFFFFFF);
   localparam logic [31:0] BASE1 = ~crc_run(96'h0, POLY_CRC32, 32'hFFFFFFFF);
 
   for (genvar j = 0; j < 9; j++) begin : g_bit
-    assign bucket0[j] = ^(key & MASK0[j]) ^ BASE0[j];
-    assign bucket1[j] = ^(key & MASK1[j]) ^ BASE1[j];
+    localparam logic [95:0] MASK0 = bucket_mask(POLY_CRC32C, j);
+    localparam logic [95:0] MASK1 = bucket_mask(POLY_CRC32, j);
+    assign bucket0[j] = ^(key & MASK0) ^ BASE0[j];
+    assign bucket1[j] = ^(key & MASK1) ^ BASE1[j];
   end
 
 endmodule

@@ -79,7 +79,7 @@ files the run used.
      - lb_slice
      - 931b978
      - GDS
-     - −18.8 (extracted)
+     - −18.8 (flow report, wires not timed: see route_r5.rst)
      - −587.4
      - −36.3
      - 0
@@ -101,7 +101,7 @@ files the run used.
      - lb_slice
      - 3715715, final stage 208b2b5
      - GDS
-     - +4.0 (extracted)
+     - +4.0 (flow report, wires not timed: see route_r5.rst)
      - 0
      - −36.3 (both corners in one session)
      - 0
@@ -119,3 +119,25 @@ files the run used.
      - 0
      - 10,167
      - signoff_r4.rst
+   * - route_r5
+     - lb_slice
+     - 7aba0aa
+     - GDS
+     - −24.8 (extracted)
+     - −896.5
+     - −0.9
+     - 0
+     - 0 (router)
+     - 10,154
+     - route_r5.rst
+   * - signoff_r5
+     - lb_slice
+     - 7aba0aa
+     - full sign-off run
+     - −32.1
+     - −1,630
+     - −1.9
+     - 0
+     - 0
+     - 10,140
+     - route_r5.rst

@@ -77,3 +77,40 @@ port hold is taken against the reference register's early arrival, with no
 common-path credit between a port and a register. The port registers need to
 sit at the mean arrival; that is the next change to the tree, and it was not
 made in this run.
+
+Sign-off run signoff_r5
+-----------------------
+
+``signoff run signoff/lb_slice.toml -j 6 --record`` on this layout, about 25
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lb_slice (not signed off): 23 passed; failed: clocks; open:
+   mutants, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff_r4``
+     - ``signoff_r5``
+   * - setup at SS
+     - −17.2 ps, 48 endpoints (reset into used-bit gate enables)
+     - −32.1 ps, 133 endpoints, 124 of them from input ports
+   * - hold at FF
+     - −3.3 ps, 6 endpoints
+     - −1.9 ps, 8 endpoints (scan shift into the stash)
+   * - slew
+     - 19 pins at FF, worst 331 ps
+     - 18 pins at SS, worst 345 ps at FF, on the engine's read address
+   * - clock pin slew at TT
+     - one pin at 60.54 ps
+     - pass (the pending row is stale and fails the check, so it is removed)
+   * - power
+     - 28.4 mW
+     - 28.4 mW
+
+The used-bit enables no longer appear among the setup misses. The input
+paths now dominate, as described above, and an ECO stage on the routed
+database is the next step.

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $::env(RESULT_DIR)/6_route.odb
+read_db $::env(RESULT_DIR)/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,102 @@
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(RESULT_DIR)/6_route_unfilled.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set spef_file $::env(RESULT_DIR)/6_route.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
+set block [ord::get_db_block]
+
+# INPUT HOLD BUFFERS
+# The port registers sit ahead of the reference register, so the inputs
+# carry six or seven hold buffers and miss setup at SS, while hold at FF has
+# 20 to 35 ps left. Hold buffers are taken off each failing input path while
+# a buffer's 30 ps at SS is needed and its 12 ps at FF can be spared.
+set margin 5.0
+set buffer_slow 30.0
+set buffer_fast 12.0
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set removed {}
+foreach {end setup} $failing {
+  set end [get_pins $end]
+  set hold [get_property $end slack_min]
+  set chain {}
+  set pin $end
+  while {1} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {[string match "hold*" $name]} {
+      if {[llength [get_pins -of_objects [get_nets -of_objects $driver]]] == 2} {
+        lappend chain $name
+      }
+    } elseif {![string match "input*" $name]} {
+      break
+    }
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  set needed [expr {int(ceil(($margin - $setup) / $buffer_slow))}]
+  set spare [expr {int(floor(($hold - $margin) / $buffer_fast))}]
+  set count [expr {min($needed, $spare, [llength $chain])}]
+  if {$count <= 0} continue
+  foreach name [lrange $chain 0 [expr {$count - 1}]] {
+    if {$name ni $removed} {
+      lappend removed $name
+    }
+  }
+}
+puts "ECO: removing [llength $removed] hold buffers"
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+
+# The global router follows the repairs below from here on. It stopped on
+# the removed buffers' nets when it was started before them.
+global_route -start_incremental
+
+# REPAIR ON EXTRACTED WIRES
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# REROUTE
+# Routed again in full on the new guides. Rerouting only the changed nets
+# around the old wires gave 657,000 violations in the router's first pass.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets to route again"
+
+global_route -end_incremental
+set reports $::env(RESULT_DIR)/reports
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULT_DIR)/6_eco_unfilled.odb
+
+# FILL
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+write_db $::env(RESULT_DIR)/6_eco.odb
