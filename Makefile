@@ -147,10 +147,24 @@ route-%: grt-%
 # FINAL DATABASE AND GDS
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The top's GDS holds the routed slice's own layout
+MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
+
 # ECO ON THE ROUTED LEVELS
 # Repair on the extracted wires: hold buffers taken off the input paths that
 # miss setup, then slew, setup and hold repair, and the changed nets routed
 # again. The final stage takes the result.
+
+# The top's ECO run stopped in incremental global routing after 28 minutes
+# (runs/top_r1.rst), so the top's stage only renames the nets that share an
+# instance's name.
+eco-comacchio_lb: route-comacchio_lb
+	@$(STAGE) --name eco-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/eco --log $(BUILD)/comacchio_lb/logs/eco.log \
+	  --inputs $(BUILD)/comacchio_lb/6_route.odb flow/scripts/rename_nets.tcl \
+	  --outputs $(BUILD)/comacchio_lb/6_eco.odb \
+	  -- $(call stage_env,comacchio_lb) $(OPENROAD) flow/scripts/rename_nets.tcl
+
 eco-%: route-%
 	@$(STAGE) --name eco-$* \
 	  --stamp $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/logs/eco.log \
@@ -162,10 +176,10 @@ eco-%: route-%
 final-%: eco-%
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/6_eco.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh \
+	  --inputs $(BUILD)/$*/6_eco.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
 	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
 	  -- bash -c '$(call stage_env,$*) $(OPENROAD) flow/scripts/final.tcl && \
-	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(GDS_FILES)" flow/scripts/gds.sh'
+	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'
 
 # SLICE VIEWS
 abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice
@@ -236,10 +250,17 @@ ci:
 	signoff run signoff/comacchio_lb.toml --early $(BUILD)/comacchio_lb/1_synth.v --out $(BUILD)/signoff/early_comacchio_lb
 
 # PICTURES
-# The committed pictures in runs/ are made from a placement's own picture.
-pictures: place-comacchio_lb
+# The committed pictures in runs/ are made from the placements' and the final
+# databases' own pictures.
+pictures: place-comacchio_lb final-comacchio_lb
 	convert $(BUILD)/lb_slice/reports/place.png -resize 420x -colors 32 runs/lb_slice_place.png
 	convert $(BUILD)/comacchio_lb/reports/place.png -resize 200x -colors 32 runs/comacchio_lb_place.png
+	env QT_QPA_PLATFORM=offscreen RESULT_DIR=$(BUILD)/lb_slice PICTURE_RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen RESULT_DIR=$(BUILD)/comacchio_lb PICTURE_RESOLUTION=0.25 \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	convert $(BUILD)/lb_slice/reports/final.png -resize 420x -colors 32 runs/lb_slice_final.png
+	convert $(BUILD)/comacchio_lb/reports/final.png -resize 240x -colors 32 runs/comacchio_lb_final.png
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC of both levels, and the slice's LEF abstract and

@@ -753,3 +753,16 @@ search.
 
 The depth chosen and the cell counts of both levels are recorded in
 ``runs/first_synthesis.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8070957. Both levels were built to GDS and run
+through sign-off on it. From here on an RTL change needs a reason from a run
+report, a review or a failing test, and its record in ``runs/`` names that
+reason.
+
+One such reason stands in ``runs/top_r1.rst``: the four slices' ``rsp_ready``
+outputs meet in an AND tree across the die before ``core_ready``, and that
+path misses the 715 ps bound on slice port paths. Registering each slice's
+ready beside the slice removes it, at one more cycle of STATUS.ready latency.

@@ -141,3 +141,25 @@ files the run used.
      - 0
      - 10,140
      - route_r5.rst
+   * - eco_r1, signoff_r6
+     - lb_slice
+     - 8070957
+     - ECO and full sign-off run
+     - −11.5
+     - −48
+     - −1.0
+     - 0
+     - 0
+     - 10,142
+     - eco_r1.rst
+   * - top_r1
+     - comacchio_lb
+     - 7aba0aa (tree and routing), 8070957 (final stage)
+     - GDS
+     - −67.2 (extracted)
+     - −780.7
+     - −30.4 (both corners in one session)
+     - 0
+     - 2 (router)
+     - 
+     - top_r1.rst

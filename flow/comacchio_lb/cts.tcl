@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # later than the top registers' mean, and in front of a slice's pin while
 # they come earlier, until each is within 15 ps.
 proc insert_buffer_before {block master name sinks feed x y} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach pin $sinks {
     $pin disconnect
