@@ -182,15 +182,16 @@ final-%: eco-%
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'
 
 # SLICE VIEWS
-abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice
+# The typical view serves sign-off's power, IR and size checks at the top.
+abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice
 
-abstract-slow-lb_slice abstract-fast-lb_slice: abstract-%-lb_slice: final-lb_slice
+abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice: abstract-%-lb_slice: final-lb_slice
 	@$(STAGE) --name abstract-$*-lb_slice \
 	  --stamp $(BUILD)/lb_slice/stamps/abstract_$* --log $(BUILD)/lb_slice/logs/abstract_$*.log \
 	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
 	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
-	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(LIBS_FAST_lb_slice))" \
+	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(if $(filter fast,$*),$(LIBS_FAST_lb_slice),$(call corner_libs,TT)))" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # TOP VIEWS
@@ -241,8 +242,8 @@ check-floorplan: $(if $(findstring 4_1_global,$(FLOORPLAN_DB)),gpl-lb_slice,plac
 # levels held to their limits before routing.
 ci:
 	$(PYTHON) -m pytest -q model/tests
-	signoff run signoff/lb_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_lb_slice
-	signoff run signoff/comacchio_lb.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_comacchio_lb
+	signoff run signoff/lb_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_lb_slice
+	signoff run signoff/comacchio_lb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_comacchio_lb
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/lb_slice/4_1_global.odb
 	$(MAKE) synth-comacchio_lb

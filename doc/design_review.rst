@@ -83,9 +83,12 @@ The testbench runs are selected with ``+test=NAME`` on
      - Budgets of 440 ps outside and 250 ps inside, which leave 125 ps. The
        top's tree holds the levels' mean arrivals within 60 ps.
      - the flat timing script across both levels, at both corners in both
-       modes, listing every slice port path against its budget. Open, because
-       it needs the routed netlists and extracted parasitics of both levels,
-       which do not exist yet.
+       modes, listing every slice port path against its budget
+       (``make flat-timing``, ``runs/flat_r1.rst``). It has run and stays
+       open: the slices' registers came 19 to 52 ps before the top's mean at
+       SS, inside the 60 ps, but 11 slice outputs take more than 440 ps
+       outside, and the hold of ``rsp_valid`` and ``rsp_hit`` into the top's
+       return registers fails by up to 17 ps.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case
@@ -185,7 +188,9 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - 565 ps of external delay on the slice's ports, so the slice keeps
        250 ps and the 125 ps belongs to neither level.
-     - the slice's SDC and the flat timing script. Open, as case 6.
+     - the slice's SDC and the flat timing script (``runs/flat_r1.rst``): no
+       slice pin takes more than 225 ps inside. Open with case 6, whose
+       misses are outside the slices.
    * - 17
      - AGING and INJECT kept in the AHB domain with a copy in the core.
        ``hresetn`` alone returns the AHB copy to its defaults while the slices

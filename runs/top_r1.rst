@@ -109,3 +109,23 @@ The top was placed and routed on the views of ``route_r5``. The slice's ECO
 its sign-off were run with the routed top held as it was
 (``make final-comacchio_lb -o route-comacchio_lb``), on the new views. A build
 from a clean checkout redoes the top from its floorplan on the new views.
+
+Final stage
+-----------
+
+Two faults of the flow showed only at the top's final stage and sign-off, and
+each needed the final stage again on the same routed top:
+
+- The top's GDS held ``lb_slice`` as an empty cell, and sign-off's LVS
+  stopped at once (``lb_slice is not drawn as in its library``). The slice's
+  own GDS now goes into the top's stream.
+- The tree stage had given each new clock net the name of its buffer
+  (``slice_clock``, ``u_slice0_clock_line_1`` and so on). OpenSTA's SPEF
+  reader then took those nets' nodes for the buffers' pins (1,578 warnings),
+  and the flat timing check stopped with 38 drivers without parasitics. The
+  top's ECO stage now renames any net that shares an instance's name (38
+  here), and the tree stage names its nets apart.
+
+With the clock lines' wires timed, the flow's own extracted report of the top
+reads −87.1 ps of setup (TNS −242.5 ps) and −10.8 ps of hold, against
+−67.2 ps and −30.4 ps before the rename.
