@@ -163,3 +163,25 @@ files the run used.
      - 2 (router)
      - 
      - top_r1.rst
+   * - flat_r1
+     - assembly
+     - bb8271e
+     - flat timing, SS and FF, func and shift
+     - −2.4
+     - −4.9
+     - −17.0
+     - 
+     - 
+     - 
+     - flat_r1.rst
+   * - signoff_top_r1
+     - comacchio_lb
+     - bb8271e, cec2bf8
+     - full sign-off run
+     - −87.1
+     - −242.5
+     - −7.4 (func), −41.7 (shift)
+     - 0
+     - 2 (routing)
+     - 
+     - top_r1.rst

@@ -1,4 +1,10 @@
 name,figure,value
+comacchio_lb,bench_latency_cycles,11
+comacchio_lb,bench_throughput_mpps,1190.48
+comacchio_lb,cell_area_um2,2856.44
+comacchio_lb,core_area_um2,121390
+comacchio_lb,die_area_um2,124851
+comacchio_lb,wire_length_um,296289
 lb_slice,bench_latency_cycles,11
 lb_slice,bench_throughput_mpps,1190.48
 lb_slice,cell_area_um2,4524.32

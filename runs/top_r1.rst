@@ -129,3 +129,50 @@ each needed the final stage again on the same routed top:
 With the clock lines' wires timed, the flow's own extracted report of the top
 reads −87.1 ps of setup (TNS −242.5 ps) and −10.8 ps of hold, against
 −67.2 ps and −30.4 ps before the rename.
+
+Sign-off run signoff_top_r1
+---------------------------
+
+``signoff run signoff/comacchio_lb.toml -j 7 --record`` on the top, 66
+minutes, most of it DRC on 252 of 1,260 windows. Every check that needs a
+typical view of the slice stopped at once (``a macro's lib has no entry for
+TT``), so the slice got a typical view (``abstract-typical-lb_slice``) and
+those checks ran again with ``--only`` into
+``build/signoff/comacchio_lb_rest`` (6 minutes). Together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, grid, placement, macros, size, bench, coverage, mutants
+       (30/30, 16/20), equiv, rtl, gatesim, parasitics, corners, power,
+       constrained, exceptions, sdc, goals
+     - pass
+   * - lvs
+     - pass, the slices traced to their pins
+   * - drc
+     - pass on the windows drawn
+   * - routing
+     - 2 M4 spacing markers where the map SRAMs abut
+   * - slack
+     - setup −87.1 ps at SS (7 endpoints, from ``u_slice3``'s event outputs
+       to the counters); hold −7.4 ps at FF (26 endpoints), −41.7 ps in
+       shift mode from ``scan_in[19]``
+   * - clocks
+     - port register skew up to 73.5 ps against 42 ps; clock pin slew up to
+       194 ps at TT on 29 pins behind the dispatcher's clock gates
+   * - electrical
+     - 31 pins over 320 ps of slew at SS, 60 at FF, worst 482 ps
+   * - structure
+     - 100 unread inputs not yet listed under ``[[allow]]``
+   * - crossings
+     - 16 scan pass-through paths into the slices not yet listed
+   * - ir
+     - could not run: the bump sources do not lie on the grid's M9 straps
+   * - levels
+     - open, since the slice's own run is open
+
+Power on the workload is 139.0 mW at the top's level (132.5 mW of it in the
+SRAMs, estimate), with a register clock latency of 616 ps and 147 ps of skew
+at SS.

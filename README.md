@@ -10,57 +10,53 @@ blade into a cuckoo table. The block is a top level, `comacchio_lb`, with a
 hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 `fakeram_256x128`.
 
-![Placed table slice](runs/lb_slice_place.png)
+![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
 
-The placed slice (140 x 140 um, run `place_r2` at commit a026f93): the four
-table SRAMs in a band along the north edge as two back-to-back pairs, the
-stash, compare and engine logic below them, request pins on the west edge
-and response pins on the east edge.
+The routed top (209.5 x 595.9 um, run `top_r1`, final stage at commit
+bb8271e) with its four slices in one column, the header and map path in the
+west strip and the return merge in the east strip; and the routed slice
+(140.4 um square, runs `route_r5` and `eco_r1`, commit 8070957) with its four
+table SRAMs along the north edge.
 
-**Status.** Not signed off. Both levels are synthesized and placed at the
-real clock with a designed floorplan, power grid and scan chains. The slice
-is routed to GDS with a designed clock tree (SRAM clocks 50 to 71 ps early),
-and its second full sign-off run (`signoff_r4`) passes 19 checks, among them
-routing, DRC, LVS, equivalence, crossings, gate-level simulation, coverage and
-IR drop. Slack (−17.2 ps setup, −3.3 ps hold), slew, one clock pin's slew and
-the mutation bars stand open in `signoff/pending`. The top has no clock tree
-or routing yet.
+**Status.** Not signed off. The RTL is frozen at commit 8070957. Both levels
+are routed to GDS with designed clock trees and run through the full sign-off
+command. The slice passes 25 checks, among them DRC, LVS, routing,
+equivalence, crossings, gate-level simulation, coverage, mutants and IR drop,
+and stands open on slack (−11.5 ps setup on input paths, −1.0 ps hold on one
+scan path) and on the slew of three pins. The top's full sign-off run passes 21 checks, among them LVS, DRC on the windows drawn, equivalence, gate-level simulation, coverage, mutants and power, and misses slack, clock skew and slew, electrical slew, routing (2 markers), structure and crossings; its IR check could not run. The open items are in
+`signoff/pending` and at the end of this file.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and the
-specification's uncertainty. Placement timing uses estimated parasitics and
-ideal clocks. SRAM-dependent figures rest on the SRAM's typical-only model and
-are estimates.
+specification's uncertainty; hold at FF. SRAM-dependent figures rest on the
+SRAM's typical-only model and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | sign-off bench, a026f93 |
-| latency | fixed, at most 18 cycles | 11 cycles in every run | sign-off bench, a026f93 |
-| bench | every run passes | 12 of 12 runs pass | sign-off bench, a026f93 |
-| slice cells | about 24,000 | 23,949 synthesized (`STASH_DEPTH` 21) | CI clone, a026f93 |
-| top cells | about 16,000 | 12,550 synthesized | CI clone, a026f93 |
-| slice utilization | 52% | 51.6% placed | CI clone, a026f93 |
-| slice outline | near square | 140.40 x 140.40 um | `place_r2`, a026f93 |
-| top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um | `place_r2`, a026f93 |
-| slice setup, placed | met | WNS −5.3 ps, TNS −5.3 ps | `place_r2`, a026f93 |
-| top setup, placed | met | WNS +104.2 ps | `place_r2`, a026f93 |
-| top hold, placed | met | −12.3 ps (before the tree) | `place_r2`, a026f93 |
-| SLVT share | at most 35% | slice 8.7%, top 4.6% of placed cells | `place_r2`, a026f93 |
-| scan chains | 4 per slice, 4 + 1 at the top | 1,253 to 1,254 flops per slice chain; 818 to 819 on `clk`, 119 on `hclk` at the top | `place_r2`, a026f93 |
-| slice setup after the tree | met | WNS −26.9 ps, hold −6.7 ps | `route_r3`, 931b978 |
-| slice global route | no overflow | 0 overflow, 28% of resources | `route_r3`, 931b978 |
-| slice detailed route | no violation | 0 router violations; routing, DRC and LVS pass in sign-off | `route_r4`, `signoff_r4`, 3715715 |
-| slice SRAM clocks | about 60 ps before the registers' mean | 50 to 71 ps | `route_r4`, 3715715 |
-| slice setup, routed | met | −17.2 ps at SS, 48 endpoints (sign-off) | `signoff_r4`, 3715715 |
-| slice hold, routed | met | −3.3 ps at FF (sign-off) | `signoff_r4`, 3715715 |
-| slice power | | 28.4 mW on the workload (estimate: typical-only SRAM model) | `signoff_r4`, 3715715 |
-| slice static IR drop | at most 1% | passes the sign-off check | `signoff_r4`, 3715715 |
-| top static IR drop | at most 2% | not measured | |
-| coverage | 90% lines and branches | top 99.1% lines, 98.5% branches; slice passes | sign-off coverage, 0f06bc7; `signoff_r4` |
-| mutants | 85% general, 70% control | top 76.7% and 80%, slice 53% and 50% | sign-off mutants, 36ac25e |
-| flat timing | closes | not run | |
-| sign-off | SIGNOFF PASS at both levels | slice: 19 checks pass, slack, electrical, clocks and mutants open; top not run | `signoff_r4`, 3715715 |
+| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `signoff_r6`, 8070957 |
+| latency | fixed, at most 18 cycles | 11 cycles in every run | `signoff_r6`, 8070957 |
+| bench | every run passes | 12 of 12 runs pass, 8.1 s in all | `tb/run.sh`, 8070957 |
+| coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.2% and 96.7% | sign-off coverage, 8070957 |
+| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20 | sign-off mutants, 8070957 |
+| slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
+| top cells | about 16,000 | 12,603 synthesized | `top_r1`, 7aba0aa |
+| slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
+| top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um | `top_r1`, 7aba0aa |
+| SLVT share | at most 35% | slice 12.0% of final cells; top 4.4% of final cells | `check-physical`, bb8271e |
+| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 818 to 819 on `clk` and 119 on `hclk`; all 21 top chains, 23,572 flops with the slices', shifted clean | `check-scan`, bb8271e |
+| slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
+| slices' registers against the top's mean | within 60 ps | 19 to 52 ps early at SS, 1 ps late to 25 ps early at FF (flat); −12.6 to +6.3 ps in the flow's tree stage | `flat_r1`, bb8271e; `top_r1`, 7aba0aa |
+| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r6`, 8070957 |
+| top routing | no violation | 2 M4 spacing markers where the map SRAMs abut; DRC passes on the windows drawn | `signoff_top_r1`, bb8271e |
+| slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r6`, 8070957 |
+| slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r6`, 8070957 |
+| top setup and hold, routed | met | setup −87.1 ps at SS (7 endpoints), hold −7.4 ps at FF (26 endpoints), −41.7 ps in shift (sign-off) | `signoff_top_r1`, bb8271e |
+| flat timing | closes at both corners in every mode | does not close: `func` setup −2.4 ps (inside the top), hold −17.0 ps at FF (slices' `rsp_valid` into the top), 11 slice outputs over the 440 ps outside budget; slices' registers 19 to 52 ps before the top's mean at SS | `flat_r1`, bb8271e |
+| power on the workload | | slice 28.4 mW, top level 139.0 mW with 132.5 mW in its SRAMs (estimates) | `signoff_r6`, `signoff_top_r1` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top not measured (the bump sources miss the grid's straps) | `signoff_r6`, `signoff_top_r1` |
+| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top FAIL | `signoff_r6`, `signoff_top_r1` |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
@@ -68,30 +64,32 @@ record.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model's tests, the bench through the sign-off command at
-both levels (`signoff run ... --only lock,design,bench`), the slice through
-global placement with its constraint, macro and supply checks, the floorplan
-and scan check (also on a database with a pin moved, which it must reject),
-and `signoff run --early` at both levels, with the mutation check at both
-levels. It takes about 35 minutes.
+needs. It runs the model's tests, the bench, coverage and the mutation check through
+the sign-off command at both levels (`signoff run ... --only
+lock,design,bench,coverage,mutants`), the slice through global placement with its
+constraint, macro and supply checks, the floorplan and scan check (also on a
+database with a pin moved, which it must reject), and `signoff run --early`
+at both levels. It takes about 30 minutes.
 
 | target | result |
 |---|---|
-| `make place-lb_slice` | slice through detailed placement in `build/lb_slice` |
-| `make abstract-lb_slice` | the slice's LEF and its slow and fast Liberty views |
-| `make place-comacchio_lb` | the top through detailed placement on the slice's views |
-| `make cts-lb_slice`, `make grt-lb_slice`, `make route-lb_slice` | clock tree, global and detailed routing of the slice |
-| `make final-lb_slice` | the final database, DEF, netlist and GDS of the slice |
+| `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO stage, and its LEF and Liberty views |
+| `make final-comacchio_lb` | the top to GDS on the slice's views |
+| `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
+| `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
+| `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `tb/run.sh [RUN]` | the bench with the project's own simulation models |
 | `python3 -m pytest -q model/tests` | the reference model's tests |
 
-Each stage stores a hash of its inputs and reruns only when their content
-changes. `build/` may be a link to a folder elsewhere.
+Each stage stores a hash of its inputs, the thread count included, and reruns
+only when their content changes. Keep `NUM_CORES` at 8, the count the
+results were made with. `build/` may be a link to a folder elsewhere.
 
 Tools: the machine's `signoff` command (the project's sign-off, which this
 repository configures in `signoff/` and never wraps), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with slang, Verilator 5,
-Icarus Verilog, KLayout, ImageMagick (pictures only), Python 3 with pytest.
+Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 ## Contents
 
@@ -99,29 +97,56 @@ Icarus Verilog, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 |---|---|
 | `doc/` | specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, the slice's directed bench, own simulation models |
+| `tb/` | top-level testbench, four-state bench, the slice's directed bench, own simulation models |
 | `model/` | Python reference model and its tests |
-| `constraints/` | SDC for each level in `func` and `shift` |
+| `constraints/` | SDC for each level in `func` and `shift`, and the flat SDC |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `signoff/` | sign-off configurations and the specification's limits |
-| `scripts/` | floorplan and scan check, bump source generator |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `scripts/` | own checks (floorplan, scan, four-state, physical, flat timing) and the bump source generator |
 | `runs/` | run table, run records and pictures |
-| `tests/cases/` | generated header vectors and the check's bad input |
+| `tests/cases/` | generated header vectors and the checks' bad inputs |
 
 ## Open items
 
-- Slice sign-off misses (`signoff/pending`): setup −17.2 ps from the
-  registered reset into the used-bit clock gates' enables, hold −3.3 ps on
-  scan paths, 19 pins at up to 331 ps slew against 320 ps, one clock pin at
-  60.5 ps against 60 ps.
-- Mutation bars at both levels: the survivors are listed in
-  `signoff/pending`, and each needs a directed run, mostly exact aging of
-  every used-bit group.
-- The top: clock tree (the slice must be hung early by its own latency,
-  about 250 ps extracted), routing, GDS, full sign-off, IR drop, flat timing.
-- Four east-west nets of the top break the slew limit at placement, because
-  no buffer can sit over the slice column.
+- The slice (`signoff/pending`): setup −11.5 ps on 32 input paths into port
+  registers that the tree clocks up to 59 ps early, hold −1.0 ps on one scan
+  path, three pins at up to 348 ps of slew.
+- The top (`signoff/pending`): setup −87.1 ps from `u_slice3`'s event outputs
+  across the die to the counters; hold −7.4 ps at FF and −41.7 ps in shift;
+  port register skew up to 73.5 ps against 42 ps; clock pin slew up to 194 ps
+  behind the dispatcher's clock gates; 31 to 60 pins over the slew limit; two
+  M4 spacing markers at the abutting map SRAMs; 100 unread inputs and 16 scan
+  pass-through paths not yet listed in the configuration; the IR check could
+  not run, because `scripts/bump_sources.py` assumed M9 straps at a 10 um
+  pitch and the grid has them at 21.6 um. The top's IR drop, and with it the
+  1% and 2% split, is not measured.
+- Flat timing does not close (`runs/flat_r1.rst`): hold −17.0 ps on the
+  slices' `rsp_valid` and `rsp_hit` into the top, setup −2.4 ps inside the
+  top, and 11 slice outputs over the 440 ps outside budget, ten of them on
+  `u_slice3`.
+- The top was placed and routed on the views of the slice before its ECO
+  (`route_r5`), and only its final stage ran on the ECO'd slice. A build from
+  a clean checkout redoes the top from its floorplan on the new views; that
+  build has not run.
+- The top's ECO run stopped in incremental global routing after 28 minutes,
+  so its final database is the detailed route unchanged.
+- The clock trees are long: the slice's registers sit 363 ps behind its pin
+  and the top's 616 to 660 ps behind `clk`, so every port register needs tens
+  of picoseconds of hold buffering against the 5% derates. Moving the port
+  registers to the mean arrival, and a slice tree without the five delay
+  buffers at its root, are the next steps.
+- The slice ends at 55.2% utilization against the planned 52% (the project's
+  own check allows 3 points and fails), mostly from 4,600 hold buffers.
+- `make signoff` has not been run end to end from a clean checkout; its
+  pieces ran one by one as recorded in `runs/`.
 - The locked limits give `cells = 48000` for the slice and `32000` for the
   top, twice the requirements' estimates of 24,000 and 16,000. The size check
-  passes against either, and the difference is noted here rather than in a
-  pending row, since nothing under it fails.
+  passes against either.
+- The project's physical check reads no arrival at the gated registers in
+  shift mode, since OpenSTA passes no edge through a clock gate with its test
+  enable held at 1; it reports their slew only.
+- Mutant survivors: at the top, a walk into a freed row (92), a repeated map
+  request (93), a counter's high bit (96) and a carry read (105); in the
+  slice, the head mask reset (11), the move count (19), one used-bit lane
+  (31) and the two-cycle hold of a written entry (94, 103). Each is noted as
+  a weak test or as equivalent at the ports; both levels meet the bars.
