@@ -185,3 +185,14 @@ files the run used.
      - 2 (routing)
      - 
      - top_r1.rst
+   * - power_ir_r1
+     - both
+     - dd7bc51
+     - power and IR checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_ir.rst

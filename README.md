@@ -23,7 +23,7 @@ are routed to GDS with designed clock trees and run through the full sign-off
 command. The slice passes 25 checks, among them DRC, LVS, routing,
 equivalence, crossings, gate-level simulation, coverage, mutants and IR drop,
 and stands open on slack (−11.5 ps setup on input paths, −1.0 ps hold on one
-scan path) and on the slew of three pins. The top's full sign-off run passes 21 checks, among them LVS, DRC on the windows drawn, equivalence, gate-level simulation, coverage, mutants and power, and misses slack, clock skew and slew, electrical slew, routing (2 markers), structure and crossings; its IR check could not run. The open items are in
+scan path) and on the slew of three pins. The top's full sign-off run passes 21 checks, among them LVS, DRC on the windows drawn, equivalence, gate-level simulation, coverage, mutants and power, and misses slack, clock skew and slew, electrical slew, routing (2 markers), structure, crossings and IR drop (6.3% against 2%). The open items are in
 `signoff/pending` and at the end of this file.
 
 ## Targets and results
@@ -54,7 +54,7 @@ SRAM's typical-only model and are estimates.
 | top setup and hold, routed | met | setup −87.1 ps at SS (7 endpoints), hold −7.4 ps at FF (26 endpoints), −41.7 ps in shift (sign-off) | `signoff_top_r1`, bb8271e |
 | flat timing | closes at both corners in every mode | does not close: `func` setup −2.4 ps (inside the top), hold −17.0 ps at FF (slices' `rsp_valid` into the top), 11 slice outputs over the 440 ps outside budget; slices' registers 19 to 52 ps before the top's mean at SS | `flat_r1`, bb8271e |
 | power on the workload | | slice 28.4 mW, top level 139.0 mW with 132.5 mW in its SRAMs (estimates) | `signoff_r6`, `signoff_top_r1` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top not measured (the bump sources miss the grid's straps) | `signoff_r6`, `signoff_top_r1` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 6.30% (VDD) and 6.43% (VSS), at the south slice | `signoff_r6`, `signoff_top_r1` |
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top FAIL | `signoff_r6`, `signoff_top_r1` |
 
@@ -116,10 +116,9 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   port register skew up to 73.5 ps against 42 ps; clock pin slew up to 194 ps
   behind the dispatcher's clock gates; 31 to 60 pins over the slew limit; two
   M4 spacing markers at the abutting map SRAMs; 100 unread inputs and 16 scan
-  pass-through paths not yet listed in the configuration; the IR check could
-  not run, because `scripts/bump_sources.py` assumed M9 straps at a 10 um
-  pitch and the grid has them at 21.6 um. The top's IR drop, and with it the
-  1% and 2% split, is not measured.
+  pass-through paths not yet listed in the configuration; static IR drop of
+  6.30% (VDD) and 6.43% (VSS) against the top's 2% share, worst at the south
+  slice, so the 1% and 2% split does not hold at the top.
 - Flat timing does not close (`runs/flat_r1.rst`): hold −17.0 ps on the
   slices' `rsp_valid` and `rsp_hit` into the top, setup −2.4 ps inside the
   top, and 11 slice outputs over the 440 ps outside budget, ten of them on
