@@ -98,9 +98,10 @@ The testbench runs are selected with ``+test=NAME`` on
      - Each rail's bumps lie on their own 50 um grid, offset by 25 um from the
        other rail's, and each is fed at several points under its 16 um pad.
        The split is checked again after the first power figure.
-     - the top's IR check, and the power and IR record in ``runs/``. Open
-       until the first full pass, because the check needs the routed top and
-       the workload's activity.
+     - the top's IR check, and the power and IR record in ``runs/``
+       (``runs/power_ir.rst``). Open: the routed top drops 6.30% on VDD and
+       6.43% on VSS at the south slice, three times its 2% share, while the
+       slice stays at 0.50%.
    * - 8
      - After SWAP and RETIRE, a second SWAP makes the old previous map next,
        which is the SRAM now read as previous. MAP writes then land on a live

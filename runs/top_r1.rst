@@ -169,7 +169,9 @@ those checks ran again with ``--only`` into
    * - crossings
      - 16 scan pass-through paths into the slices not yet listed
    * - ir
-     - could not run: the bump sources do not lie on the grid's M9 straps
+     - could not run: the bump sources did not lie on the grid's M9 straps;
+       with sources on the straps, 6.30% and 6.43% against 2%
+       (``power_ir.rst``)
    * - levels
      - open, since the slice's own run is open
 
