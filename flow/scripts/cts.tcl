@@ -52,49 +52,9 @@ proc register_mean {} {
 }
 set mean [register_mean]
 
-# ROOT DELAY FOR HARDENED SLICES
-# A slice's registers sit SLICE_CLOCK_LATENCY after its clock pin, so its pin
-# must come that much before the top registers' mean. Where the top's own tree
-# is shorter than that, a chain of buffers at the root of the top's tree
-# delays the top's registers, and the slices are fed from the chain's first
-# buffer. The earliest slice pin is taken as the first buffer's input plus
-# 70 ps: that buffer, the slice's own buffer and the wire to it.
+# A hardened slice's registers sit SLICE_CLOCK_LATENCY after its clock pin.
+# The level's own trim_tree places the slices against the mean.
 set slice_offset [expr {[info exists ::env(SLICE_CLOCK_LATENCY)] ? $::env(SLICE_CLOCK_LATENCY) : 0.0}]
-set has_slices 0
-foreach entry $srams {
-  if {![string match "fakeram*" [[[lindex $entry 0] getMaster] getName]]} { set has_slices 1 }
-}
-set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set chain {}
-if {$has_slices && $slice_offset > 0} {
-  set port_net [[$block findBTerm clk] getNet]
-  set root_pin [lindex [$port_net getITerms] 0]
-  set port_arrival [get_property [get_pins [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]] arrival_max_rise]
-  lassign [[$root_pin getInst] getLocation] root_x root_y
-  set required [expr {$slice_offset + $port_arrival + 70.0}]
-  puts [format "Slices need the registers' mean at %.1f ps or later (clock port %.1f ps)" $required $port_arrival]
-  set tail_net $port_net
-  while {$mean < $required && [llength $chain] < 24} {
-    set index [llength $chain]
-    set net [odb::dbNet_create $block slice_root_delay_$index]
-    $net setSigType CLOCK
-    set sinks [lmap iterm [$tail_net getITerms] { if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    set buffer [odb::dbInst_create $block $chain_master slice_root_buffer_$index]
-    [$buffer findITerm A] connect $tail_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $root_x $root_y
-    $buffer setPlacementStatus PLACED
-    lappend chain $buffer
-    set tail_net $net
-    estimate_parasitics -placement
-    set mean [register_mean]
-  }
-  puts [format "Root delay: %d buffers, registers' mean %.1f ps" [llength $chain] $mean]
-}
 set reports $::env(RESULT_DIR)/reports
 file mkdir $reports
 set mean_file [open $reports/clock_mean.txt w]
@@ -106,15 +66,12 @@ close $mean_file
 # ungated register tree at the level that makes it arrive about sram_offset
 # before the registers' mean. This meets most of the SRAM's 50 ps input hold
 # and gives its read path the same time.
-# A hardened slice is hung the same way, earlier by its own mean internal
-# latency (SLICE_CLOCK_LATENCY, in ps, from the slice's tree stage).
 set sram_offset 60.0
 set taps {}
 foreach inst [$block getInsts] {
   # The delay buffers at the root come first in the tree and give the earliest taps
   set name [$inst getName]
-  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*_clk" $name] \
-      && ![string match "slice_root_buffer_0" $name]} continue
+  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*_clk" $name]} continue
   set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
   lappend taps [list $inst [get_property $output arrival_max_rise]]
 }
@@ -125,11 +82,7 @@ foreach entry $srams {
   set inst [lindex $entry 0]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  if {[string match "fakeram*" [[$inst getMaster] getName]]} {
-    set target [expr {$mean - $sram_offset}]
-  } else {
-    set target [expr {$mean - $slice_offset}]
-  }
+  set target [expr {$mean - $sram_offset}]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
