@@ -44,7 +44,263 @@ proc slice_offsets {} {
   return $offsets
 }
 
+# CLOCK LEAVES BESIDE THEIR SINKS
+# The tree builder leaves some leaf buffers of the gated trees at the branch
+# points, up to 100 um from the registers that they drive: behind the
+# dispatcher's gates that gave 194 ps of clock pin slew against 60
+# (runs/top_r1.rst). Each buffer that drives only registers and clock gates
+# goes to the median of
+# its sinks when they lie more than 12 um away on average, unless that point
+# falls on a macro; the wire from its parent, into one buffer input, carries
+# the length instead.
+proc relocate_clock_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    set registers 0
+    set tap 0
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      if {[string match sram_clock_buffer_* [[$sink getInst] getName]]} { set tap 1 }
+      set master [[$sink getInst] getMaster]
+      if {[$master isBlock]} continue
+      if {[[$sink getMTerm] getName] eq "CLK"} { incr registers } else { set tap 1 }
+      lassign [$sink getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    # Only a true leaf moves: a net that feeds other buffers, an SRAM's tap
+    # among them, keeps its buffer, since the taps were chosen by arrival
+    if {$registers == 0 || $tap} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set cx [lindex $xs $middle]
+    set cy [lindex $ys $middle]
+    lassign [$out getAvgXY] found bx by
+    set spread 0.0
+    foreach x $xs y $ys { set spread [expr {$spread + abs($x - $bx) + abs($y - $by)}] }
+    set spread [expr {$spread / [llength $xs] / double($dbu)}]
+    if {$spread < 12.0} continue
+    set blocked 0
+    foreach box $macros {
+      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} { set blocked 1 }
+    }
+    if {$blocked} continue
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Clock leaf buffers moved to their sinks: $moved"
+}
+
+# PORT REGISTERS AT THE MEAN
+# Sign-off holds the registers on port paths within 5% of the period (42 ps)
+# of the mean register arrival, and the plan within 30 ps. After the stock
+# tree, 16 handle input registers came 39 ps late, 27 result registers 42 to
+# 51 ps late (behind deeper branches) and the valid input register 71 ps
+# early (runs/top_r1.rst). Registers outside port_window are moved, leaf net
+# by leaf net: late ones onto a new buffer fed from the ancestor net that
+# should bring them to the mean, early ones behind one more buffer, measured
+# again after each round.
+set port_window 20.0
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skip {clk hclk rst_n hresetn test_mode scan_en}
+  set found {}
+  foreach direction {INPUT OUTPUT} {
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne $direction || $name in $skip} continue
+      if {[string match scan_* $name] || [string match ahb_* $name]} continue
+      if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach pin [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set master_name [$master getName]
+        if {[string match ICG* $master_name]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$direction eq "INPUT" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+          if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} { lappend queue [$next getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc sta_pin {inst pin} {
+  return [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"]
+}
+
+proc net_arrival {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [get_property [sta_pin [$pin getInst] [[$pin getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+# Nets above a clock net, through buffers only, with their arrivals
+proc clock_ancestors {net} {
+  set found {}
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend found [list $net [net_arrival $net]]
+  }
+  return $found
+}
+
+proc port_offsets {registers} {
+  estimate_parasitics -placement
+  set mean [register_mean]
+  set offsets {}
+  foreach inst $registers {
+    dict set offsets $inst [expr {[get_property [sta_pin $inst CLK] arrival_max_rise] - $mean}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets {insts {}}} {
+  set worst 0.0
+  dict for {inst offset} $offsets {
+    if {[llength $insts] && [lsearch -exact $insts $inst] < 0} continue
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  return $worst
+}
+
+# Moves sinks back onto their former net and removes the buffer
+proc undo_insert {buffer sinks former} {
+  set net [[$buffer findITerm Y] getNet]
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $former
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc align_port_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set registers [port_registers]
+  set offsets [port_offsets $registers]
+  set index 0
+  for {set round 0} {$round < 6} {incr round} {
+    set late {}
+    set early {}
+    dict for {inst offset} $offsets {
+      set net [[$inst findITerm CLK] getNet]
+      if {$offset > $::port_window} { dict lappend late [$net getId] $inst }
+      if {$offset < -$::port_window} { dict lappend early [$net getId] $inst }
+    }
+    set outside [expr {[llength [concat {*}[dict values $late]]] + [llength [concat {*}[dict values $early]]]}]
+    puts [format "Port registers, round %d: %d of %d outside %.0f ps of the mean, worst %.1f ps" $round       $outside [llength $registers] $::port_window [worst_offset $offsets]]
+    if {$outside == 0} break
+
+    # One change for each leaf net with registers outside the window
+    set actions {}
+    foreach {kind groups} [list late $late early $early] {
+      dict for {net_id insts} $groups {
+        set net [odb::dbNet_getNet $block $net_id]
+        set sinks {}
+        set sum_x 0
+        set sum_y 0
+        set sum_offset 0.0
+        foreach inst $insts {
+          set pin [$inst findITerm CLK]
+          lappend sinks $pin
+          lassign [$pin getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          set sum_offset [expr {$sum_offset + [dict get $offsets $inst]}]
+        }
+        set count [llength $sinks]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set offset [expr {$sum_offset / $count}]
+        if {$kind eq "early"} {
+          set feed $net
+          set name port_clock_delay_$index
+        } else {
+          # A new buffer adds about 25 ps to the arrival of the net it hangs
+          # on; the ancestor nearest the wanted arrival feeds it
+          set wanted [expr {[net_arrival $net] - $offset - 25.0}]
+          set feed ""
+          set feed_error 1e9
+          foreach ancestor [clock_ancestors $net] {
+            lassign $ancestor candidate candidate_arrival
+            set error [expr {abs($candidate_arrival - $wanted)}]
+            if {$error < $feed_error} {
+              set feed $candidate
+              set feed_error $error
+            }
+          }
+          if {$feed eq ""} {
+            puts "  $count late port registers on [$net getName] have no buffer above them"
+            continue
+          }
+          set name port_clock_pull_$index
+        }
+        set buffer [insert_buffer_before $block $master $name $sinks $feed $x $y]
+        lappend actions [list $buffer $sinks $net $insts [worst_offset $offsets $insts]]
+        incr index
+      }
+    }
+
+    # Each change stays only if it brought its registers nearer the mean
+    set new_offsets [port_offsets $registers]
+    set kept 0
+    foreach action $actions {
+      lassign $action buffer sinks former insts before
+      set after [worst_offset $new_offsets $insts]
+      if {abs($after) < abs($before) - 1.0} {
+        incr kept
+      } else {
+        puts [format "  %s undone: %.1f ps before, %.1f ps after" [$buffer getName] $before $after]
+        undo_insert $buffer $sinks $former
+      }
+    }
+    set offsets [port_offsets $registers]
+    if {$kept == 0} break
+  }
+  puts [format "Port registers: worst %.1f ps from the mean" [worst_offset $offsets]]
+}
+
 proc trim_tree {} {
+  relocate_clock_leaves
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -102,6 +358,8 @@ proc trim_tree {} {
       insert_buffer_before $block $master ${name}_clock_trim_$trim [list $pin] [$pin getNet] [expr {$x - 3 * $dbu}] $y
     }
   }
+
+  align_port_registers
 }
 
 source $::env(FLOW_DIR)/$::env(LEVEL)/repair.tcl

@@ -76,10 +76,14 @@ foreach index {0 1 2 3} {
 # no sliver of row is left in it.
 set sram_gap [on_grid 3.456 0.432]
 set sram_x [expr {$slice_x - $sram_gap - $sram_width}]
-set column_bottom [on_grid [expr {$margin + ($core_height - 3 * $sram_height) / 2}] 0.048]
+# The SRAMs stand 1.152 um apart (24 M4 pitches): abutting, each one's rdata[0] pin at its
+# bottom edge broke M4 spacing to the SRAM below (runs/top_r1.rst).
+set sram_stack_gap 1.152
+set column_height [expr {3 * $sram_height + 2 * $sram_stack_gap}]
+set column_bottom [on_grid [expr {$margin + ($core_height - $column_height) / 2}] 0.048]
 foreach index {0 1 2} {
   set inst [dict get $srams $index]
-  set y [expr {$column_bottom + (2 - $index) * $sram_height}]
+  set y [expr {$column_bottom + (2 - $index) * ($sram_height + $sram_stack_gap)}]
   $inst setOrient R0
   $inst setLocation [expr {round($sram_x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
