@@ -290,9 +290,9 @@ Clearing
 After ``rst_n`` is released, every table and map SRAM row is cleared in 256
 cycles, all 19 SRAMs in parallel. A table row becomes a cleared row, and a map
 row holds blade 0 in all 16 entries. Each slice raises ``rsp_ready`` when its
-rows are done. STATUS.ready is set when every slice is ready and the map SRAMs
-are cleared. Headers are not accepted during reset or clearing and give no
-result.
+rows are done. STATUS.ready is set when every slice is ready (each slice's
+ready is registered once at the top) and the map SRAMs are cleared. Headers
+are not accepted during reset or clearing and give no result.
 
 Capacity
 ~~~~~~~~
@@ -762,7 +762,19 @@ through sign-off on it. From here on an RTL change needs a reason from a run
 report, a review or a failing test, and its record in ``runs/`` names that
 reason.
 
-One such reason stands in ``runs/top_r1.rst``: the four slices' ``rsp_ready``
-outputs meet in an AND tree across the die before ``core_ready``, and that
-path misses the 715 ps bound on slice port paths. Registering each slice's
-ready beside the slice removes it, at one more cycle of STATUS.ready latency.
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - record
+   * - Each slice's ``rsp_ready`` is registered at the top
+       (``slice_ready_q``) before the AND into ``core_ready``; STATUS.ready
+       rises one cycle later.
+     - The four outputs met in an AND tree across the die, and the path
+       missed the 715 ps bound on slice port paths by 49 ps at global route
+       in two top builds (``runs/top_r1.rst``, ``runs/top_r2.rst``).
+     - ``runs/top_r2.rst``; bench, coverage and mutants passed on the
+       changed RTL before the rebuild.

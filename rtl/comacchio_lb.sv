@@ -129,6 +129,22 @@ module comacchio_lb (
     assign slice_rst_n[s] = copy_q;
   end
 
+  // SLICE READY
+  // Each slice's ready is registered at the top, next to the slice, so that
+  // the AND of the four into core_ready starts from top registers. Taken
+  // straight from the slices' outputs, that path crossed the die and missed
+  // the bound on slice port paths (runs/top_r1.rst). STATUS.ready rises one
+  // cycle later for it.
+  logic [3:0] slice_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_ready_q <= '0;
+    end else begin
+      slice_ready_q <= rsp_ready;
+    end
+  end
+
   // HEADER PIPELINE
   lb_header_in u_header_in (
     .clk       (clk),
@@ -418,7 +434,7 @@ module comacchio_lb (
     .ahb_ack           (core_ack),
     .ahb_rdata         (core_rdata),
     .clear_done        (clear_done),
-    .slice_ready       (rsp_ready),
+    .slice_ready       (slice_ready_q),
     .core_ready        (core_ready),
     .cmd_swap          (cmd_swap),
     .cmd_retire        (cmd_retire),
