@@ -103,6 +103,32 @@ proc relocate_clock_leaves {} {
     incr moved
   }
   puts "Clock leaf buffers moved to their sinks: $moved"
+
+  # A register that the tree builder hung on an upper net far from its
+  # driver, like the synchronizer's first stage in the north or a slice's
+  # reset copy beside the slice, had 130 to 154 ps of clock pin slew behind
+  # the wire buffer that repair put on the net. Each such register gets a
+  # buffer of its own beside it.
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set isolated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || [[$pin getMTerm] getName] ne "CLK"} continue
+      if {[[[$pin getInst] getMaster] isBlock]} continue
+      lassign [$pin getAvgXY] found x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) < 40.0} continue
+      insert_buffer_before $block $master clock_local_$isolated [list $pin] $net $x $y
+      incr isolated
+    }
+  }
+  puts "Registers far from their clock driver given a buffer of their own: $isolated"
 }
 
 # PORT REGISTERS AT THE MEAN
