@@ -84,11 +84,13 @@ The testbench runs are selected with ``+test=NAME`` on
        top's tree holds the levels' mean arrivals within 60 ps.
      - the flat timing script across both levels, at both corners in both
        modes, listing every slice port path against its budget
-       (``make flat-timing``, ``runs/flat_r1.rst``). It has run and stays
-       open: the slices' registers came 19 to 52 ps before the top's mean at
-       SS, inside the 60 ps, but 11 slice outputs take more than 440 ps
-       outside, and the hold of ``rsp_valid`` and ``rsp_hit`` into the top's
-       return registers fails by up to 17 ps.
+       (``make flat-timing``, ``runs/flat_r1.rst``, and flat_r2 in
+       ``runs/top_r2.rst``). It has run and stays open: on the rebuilt top
+       the slices' registers come 13 to 32 ps before the top's mean at SS,
+       inside the 60 ps, but the event outputs of the two southern slices
+       take up to 553 ps outside against 440, and the hold of ``rsp_hit``
+       and ``rsp_valid`` into the top's return registers fails by up to
+       67 ps.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case
@@ -99,9 +101,12 @@ The testbench runs are selected with ``+test=NAME`` on
        other rail's, and each is fed at several points under its 16 um pad.
        The split is checked again after the first power figure.
      - the top's IR check, and the power and IR record in ``runs/``
-       (``runs/power_ir.rst``). Open: the routed top drops 6.30% on VDD and
-       6.43% on VSS at the south slice, three times its 2% share, while the
-       slice stays at 0.50%.
+       (``runs/power_ir.rst``, ``runs/top_r2.rst``). The first routed top
+       dropped 6.30% on VDD and 6.43% on VSS: its M9 straps carried the
+       current tens of microns, and a quarter of the bumps had no strap of
+       their net under the pad. With 2.0 um M8 and M9 straps of each net
+       every 6.25 um, the rebuilt top drops 1.51% and 1.64% in sign-off's IR
+       check, inside its 2%, and the slice 0.50%, inside its 1%. Closed.
    * - 8
      - After SWAP and RETIRE, a second SWAP makes the old previous map next,
        which is the SRAM now read as previous. MAP writes then land on a live

@@ -196,3 +196,58 @@ files the run used.
      - 
      - 
      - power_ir.rst
+   * - top_r2_trial
+     - comacchio_lb
+     - bfdcc30
+     - global route
+     - −49.8
+     - −49.8
+     - +20.0
+     - 0
+     - 
+     - 
+     - top_r2.rst
+   * - top_r2 (hold margin 20 ps)
+     - comacchio_lb
+     - 5205bd5
+     - detailed route, stopped after 3 iterations
+     - +8.3 (global route)
+     - 0
+     - +20.0 (global route)
+     - 0
+     - 17,411 (router, 3rd iteration)
+     - 
+     - top_r2.rst
+   * - top_r2
+     - comacchio_lb
+     - 117f020
+     - GDS
+     - −128.8 (extracted)
+     - −1,044.0
+     - −42.0 (extracted)
+     - 0
+     - 0 (router)
+     - 
+     - top_r2.rst
+   * - signoff_top_r2
+     - comacchio_lb
+     - 117f020
+     - sign-off run, all checks but mutants; DRC in its own run
+     - −128.8
+     - −1,044
+     - −40.0 (func), −26.5 (shift, SS)
+     - 0
+     - 0 (routing)
+     - 
+     - top_r2.rst
+   * - flat_r2
+     - assembly
+     - 117f020
+     - flat timing, SS and FF, both modes
+     - −127.9
+     - −991.5
+     - −67.2
+     - 
+     - 
+     - 
+     - top_r2.rst

@@ -36,3 +36,36 @@ rail of the requirements. The slices draw their current through the M6 to
 M7 connections at their own grids, and the top's M7 to M9 mesh over the slice
 column carries it from the bumps; more metal there, or M9 straps at a finer
 pitch, is the next step, and the split is checked again after that.
+
+Second top, run signoff_top_r2
+------------------------------
+
+The currents that sign-off's IR check wrote for ``power_ir_r1`` showed where
+the drop came from: single 1.6 um M9 straps (0.4 ohm a square in sign-off)
+carried up to 6.75 mA over tens of microns, and with the straps at a 21.6 um
+pitch against the 50 um bump grid, the VDD bumps at x = 125 um and the VSS
+bumps at x = 100 um had no strap of their net under the pad, so the middle
+of the slice column was fed sideways. The rebuilt top (``top_r2``) has 2.0 um
+M8 and M9 straps of each net every 6.25 um, VDD and VSS alternating, and its
+bump sources were generated on them (``scripts/bump_sources.py 209.52 595.89
+--strap-pitch 6.25 --vdd-strap 8.375 --vss-strap 5.25``: 288 VDD and 396 VSS
+points, two or three straps under every pad).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power on the workload
+     - static drop, VDD and VSS
+     - share
+     - run
+   * - top
+     - 139.2 mW
+     - 1.51%, 1.64% (9.5 mV, 10.3 mV, at ``u_slice3``)
+     - 2%
+     - ``signoff_top_r2``
+
+Before the rebuild, sign-off's own IR script run by hand on the placed top
+with the new grid and the old power of each instance read 1.52% on VDD.
+The top now stays inside its 2% and the slice inside its 1%, so each rail
+drops at most 2.1% in all, inside the 3% of the requirements.

@@ -12,18 +12,26 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r1`, final stage at commit
-bb8271e) with its four slices in one column, the header and map path in the
-west strip and the return merge in the east strip; and the routed slice
+The routed top (209.5 x 595.9 um, run `top_r2`, commit 117f020) with its
+four slices in one column, the header and map path in the west strip and the
+return merge in the east strip; and the routed slice
 (140.4 um square, runs `route_r5` and `eco_r1`, commit 8070957) with its four
 table SRAMs along the north edge.
 
-**Status.** Not signed off. The RTL is frozen at commit 8070957. Both levels
-are routed to GDS with designed clock trees and run through the full sign-off
-command. The slice passes 25 checks, among them DRC, LVS, routing,
-equivalence, crossings, gate-level simulation, coverage, mutants and IR drop,
-and stands open on slack (−11.5 ps setup on input paths, −1.0 ps hold on one
-scan path) and on the slew of three pins. The top's full sign-off run passes 21 checks, among them LVS, DRC on the windows drawn, equivalence, gate-level simulation, coverage, mutants and power, and misses slack, clock skew and slew, electrical slew, routing (2 markers), structure, crossings and IR drop (6.3% against 2%). The open items are in
+**Status.** Not signed off. The RTL was frozen at commit 8070957 and changed
+once since, with its reason (`doc/spec.rst`, RTL freeze). Both levels are
+routed to GDS with designed clock trees. The slice's full sign-off run passes
+25 checks, among them DRC, LVS, routing, equivalence, crossings, gate-level
+simulation, coverage, mutants and IR drop, and stands open on slack (−11.5 ps
+setup on input paths, −1.0 ps hold on one scan path) and on the slew of three
+pins. The top, rebuilt from synthesis on the slice's final views (`top_r2`),
+passes every check that its sign-off run made but three: among them LVS,
+routing (no marker), IR drop (1.64% against its 2%), structure, crossings,
+equivalence, gate-level simulation, bench and coverage; it misses slack
+(−128.8 ps setup on the core reset to the counters, −40.0 ps hold), port
+register skew and clock pin slew, and electrical slew. Mutants were not run
+on the rebuilt top (they passed on its RTL), and its DRC run is reported in
+`runs/top_r2.rst`. The open items are in
 `signoff/pending` and at the end of this file.
 
 ## Targets and results
@@ -38,25 +46,25 @@ SRAM's typical-only model and are estimates.
 | latency | fixed, at most 18 cycles | 11 cycles in every run | `signoff_r6`, 8070957 |
 | bench | every run passes | 12 of 12 runs pass, 8.1 s in all | `tb/run.sh`, 8070957 |
 | coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.2% and 96.7% | sign-off coverage, 8070957 |
-| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20 | sign-off mutants, 8070957 |
+| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20 | sign-off mutants, 8070957; top again on the changed RTL (`rtl_ready`, bc2c44d) |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
-| top cells | about 16,000 | 12,603 synthesized | `top_r1`, 7aba0aa |
+| top cells | about 16,000 | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
-| top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um | `top_r1`, 7aba0aa |
+| top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um, map SRAMs 1.152 um apart | `top_r2`, 117f020 |
 | SLVT share | at most 35% | slice 12.0% of final cells; top 4.4% of final cells | `check-physical`, bb8271e |
 | scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 818 to 819 on `clk` and 119 on `hclk`; all 21 top chains, 23,572 flops with the slices', shifted clean | `check-scan`, bb8271e |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
-| slices' registers against the top's mean | within 60 ps | 19 to 52 ps early at SS, 1 ps late to 25 ps early at FF (flat); −12.6 to +6.3 ps in the flow's tree stage | `flat_r1`, bb8271e; `top_r1`, 7aba0aa |
+| slices' registers against the top's mean | within 60 ps | 13 to 32 ps early at SS, 0 to 20 ps early at FF (flat); −13.8 to +5.2 ps in the flow's tree stage | `flat_r2`, `top_r2`, 117f020 |
 | slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r6`, 8070957 |
-| top routing | no violation | 2 M4 spacing markers where the map SRAMs abut; DRC passes on the windows drawn | `signoff_top_r1`, bb8271e |
+| top routing | no violation | 0 router violations; routing and LVS pass; DRC in `runs/top_r2.rst` | `signoff_top_r2`, 117f020 |
 | slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r6`, 8070957 |
 | slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r6`, 8070957 |
-| top setup and hold, routed | met | setup −87.1 ps at SS (7 endpoints), hold −7.4 ps at FF (26 endpoints), −41.7 ps in shift (sign-off) | `signoff_top_r1`, bb8271e |
-| flat timing | closes at both corners in every mode | does not close: `func` setup −2.4 ps (inside the top), hold −17.0 ps at FF (slices' `rsp_valid` into the top), 11 slice outputs over the 440 ps outside budget; slices' registers 19 to 52 ps before the top's mean at SS | `flat_r1`, bb8271e |
-| power on the workload | | slice 28.4 mW, top level 139.0 mW with 132.5 mW in its SRAMs (estimates) | `signoff_r6`, `signoff_top_r1` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 6.30% (VDD) and 6.43% (VSS), at the south slice | `signoff_r6`, `signoff_top_r1` |
-| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top FAIL | `signoff_r6`, `signoff_top_r1` |
+| top setup and hold, routed | met | setup −128.8 ps at SS (16 endpoints, core reset to the counters), hold −40.0 ps at FF (33 endpoints), −26.5 ps in shift (sign-off) | `signoff_top_r2`, 117f020 |
+| flat timing | closes at both corners in every mode | does not close: `func` setup −127.9 ps (the top's reset paths), hold −67.2 ps at FF (`u_slice2/rsp_hit` into the top), 7 slice event outputs over the 440 ps outside budget; slices' registers 13 to 32 ps before the top's mean at SS | `flat_r2`, 117f020 |
+| power on the workload | | slice 28.4 mW, top level 139.2 mW with 132.5 mW in its macros (estimates) | `signoff_r6`, `signoff_top_r2` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r6`, `signoff_top_r2` |
+| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top: slack, clocks and electrical open, every other check run passes | `signoff_r6`, `signoff_top_r2` |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
@@ -111,31 +119,38 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 - The slice (`signoff/pending`): setup −11.5 ps on 32 input paths into port
   registers that the tree clocks up to 59 ps early, hold −1.0 ps on one scan
   path, three pins at up to 348 ps of slew.
-- The top (`signoff/pending`): setup −87.1 ps from `u_slice3`'s event outputs
-  across the die to the counters; hold −7.4 ps at FF and −41.7 ps in shift;
-  port register skew up to 73.5 ps against 42 ps; clock pin slew up to 194 ps
-  behind the dispatcher's clock gates; 31 to 60 pins over the slew limit; two
-  M4 spacing markers at the abutting map SRAMs; 100 unread inputs and 16 scan
-  pass-through paths not yet listed in the configuration; static IR drop of
-  6.30% (VDD) and 6.43% (VSS) against the top's 2% share, worst at the south
-  slice, so the 1% and 2% split does not hold at the top.
-- Flat timing does not close (`runs/flat_r1.rst`): hold −17.0 ps on the
-  slices' `rsp_valid` and `rsp_hit` into the top, setup −2.4 ps inside the
-  top, and 11 slice outputs over the 440 ps outside budget, ten of them on
-  `u_slice3`.
-- The top was placed and routed on the views of the slice before its ECO
-  (`route_r5`), and only its final stage ran on the ECO'd slice. A build from
-  a clean checkout redoes the top from its floorplan on the new views; that
-  build has not run.
-- The top's ECO run stopped in incremental global routing after 28 minutes,
-  so its final database is the detailed route unchanged.
+- The top (`signoff/pending`, run `top_r2`): setup −128.8 ps on the core
+  reset from the reset synchronizer across the die to the counters, paths
+  that met at global route (+8.3 ps) and lost it on the extracted wires of
+  two long buffered nets; hold −40.0 ps at FF on 33 endpoints, the worst a
+  scan path inside `u_return` between registers clocked 107 ps apart, and −26.5 ps in shift from
+  `scan_in[19]`; port register skew up to 84.5 ps against 42 ps (the result
+  registers, which the tree stage had put within 20 ps on estimated wires);
+  clock pin slew 92.8 ps against 60 ps on 11 pins; 47 pins over the slew
+  limit at the inputs of repair's wire buffers. The top's ECO stage is still
+  a copy (an incremental global route of the routed top stayed 28 minutes on
+  one thread in `top_r1`), so nothing mends these on the routed database
+  yet; a full reroute after repair, as the slice's ECO stage does, is the
+  next step.
+- Flat timing does not close (`runs/top_r2.rst`, flat_r2): setup −127.9 ps
+  (the same reset paths), hold −67.2 ps at FF on the slices' `rsp_hit` and
+  `rsp_valid` into the top, and the event outputs of `u_slice2` and
+  `u_slice3` take up to 553 ps outside the slice against 440 ps.
+- Detailed routing of the top took 29 iterations and 105 minutes to reach
+  zero violations, against 49 minutes for `top_r1`: 4,121 hold buffers from
+  the tree stage crowd the west strip beside the header pins. A hold margin
+  of 20 ps at global route added 3,366 more there, and routing did not
+  converge (stopped at 17,411 violations); the margin stays at 10 ps.
 - The clock trees are long: the slice's registers sit 363 ps behind its pin
-  and the top's 616 to 660 ps behind `clk`, so every port register needs tens
-  of picoseconds of hold buffering against the 5% derates. Moving the port
-  registers to the mean arrival, and a slice tree without the five delay
-  buffers at its root, are the next steps.
+  and the top's about 600 ps behind `clk`, so every port register needs tens
+  of picoseconds of hold buffering against the 5% derates. A slice tree
+  without the five delay buffers at its root is the next step there.
 - The slice ends at 55.2% utilization against the planned 52% (the project's
   own check allows 3 points and fails), mostly from 4,600 hold buffers.
+- The slice's stage stamps predate an edit of the shared tree stage
+  (5822c73) that removed code no level reaches, so a rebuild reruns the
+  slice from its tree stage; the rebuilt top ran with the slice's stages
+  held (`-o abstract-lb_slice`).
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
 - The locked limits give `cells = 48000` for the slice and `32000` for the
