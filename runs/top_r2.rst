@@ -259,3 +259,14 @@ The slices' registers sit 13 to 32 ps before the top's mean at SS, inside the
 60 ps of the plan. The worst hold is ``u_slice2/rsp_hit`` into the top's
 return registers (−67.2 ps at FF), and the slice outputs over their outside
 budget are the event outputs of the two southern slices into the counters.
+
+Own checks on the rebuilt top
+-----------------------------
+
+- ``make check-scan-comacchio_lb``: all 21 chains shift clean, 23,576 scan
+  flops with the slices' (top chains of 819 and 820 flops on ``clk`` and 119
+  on ``hclk``).
+- ``make check-physical-comacchio_lb`` on the final database and SPEF:
+  SLVT 4.2% of the cells; utilization 71.0% with the macros; clock pin slew
+  at most 92.8 ps at TT (``u_map_path.ram_addr_q[23]``); the slices'
+  registers 14.6 ps after the top's mean at SS in its own measure.

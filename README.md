@@ -51,8 +51,8 @@ SRAM's typical-only model and are estimates.
 | top cells | about 16,000 | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
 | top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um, map SRAMs 1.152 um apart | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 12.0% of final cells; top 4.4% of final cells | `check-physical`, bb8271e |
-| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 818 to 819 on `clk` and 119 on `hclk`; all 21 top chains, 23,572 flops with the slices', shifted clean | `check-scan`, bb8271e |
+| SLVT share | at most 35% | slice 12.0% of final cells; top 4.2% of final cells | `check-physical`, bb8271e (slice), 117f020 (top) |
+| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, bb8271e (slice), 117f020 (top) |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
 | slices' registers against the top's mean | within 60 ps | 13 to 32 ps early at SS, 0 to 20 ps early at FF (flat); −13.8 to +5.2 ps in the flow's tree stage | `flat_r2`, `top_r2`, 117f020 |
 | slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r6`, 8070957 |
