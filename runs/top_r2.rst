@@ -224,13 +224,14 @@ FAIL, only because two pending rows had nothing left under them.
        repair's wire buffers on long nets
      - no better (31 pins, 482 ps)
    * - drc
-     - not finished (below)
-     - passed on the windows drawn in ``top_r1``
+     - pass on the 252 of 1,260 windows that the deck drew (own run, below)
+     - the same
 
 DRC ran in a run of its own. Started with 5 jobs beside the other checks, it
 had drawn 59 of its 252 windows after 30 minutes, and was started again with
-14 jobs once the other checks had ended; it had not ended when the session's
-work had to land, and was stopped, so the rebuilt top has no DRC result.
+14 jobs once the other checks had ended (``--only drc -j 14``, 29 minutes):
+PASS, 3 of 3 items, on 252 of the die's 1,260 windows, with the markers of
+the 15 rules that stock blocks break too left unjudged by the command.
 
 The port registers came within 20 ps of the mean in the tree stage, with
 wires estimated on M5; on the routed clock wires the result registers in the
