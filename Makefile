@@ -155,15 +155,15 @@ MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
 # miss setup, then slew, setup and hold repair, and the changed nets routed
 # again. The final stage takes the result.
 
-# The top's ECO run stopped in incremental global routing after 28 minutes
-# (runs/top_r1.rst), so the top's stage only renames the nets that share an
-# instance's name.
+# The top's own ECO (flow/comacchio_lb/eco.tcl) also repairs its clock wires,
+# and routes again only the nets that changed.
 eco-comacchio_lb: route-comacchio_lb
 	@$(STAGE) --name eco-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/eco --log $(BUILD)/comacchio_lb/logs/eco.log \
-	  --inputs $(BUILD)/comacchio_lb/6_route.odb flow/scripts/rename_nets.tcl \
+	  --inputs $(BUILD)/comacchio_lb/6_route_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	    flow/scripts/extraction.tcl flow/comacchio_lb/eco.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
 	  --outputs $(BUILD)/comacchio_lb/6_eco.odb \
-	  -- $(call stage_env,comacchio_lb) $(OPENROAD) flow/scripts/rename_nets.tcl
+	  -- $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco.tcl
 
 eco-%: route-%
 	@$(STAGE) --name eco-$* \

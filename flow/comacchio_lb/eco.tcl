@@ -1,0 +1,438 @@
+# ECO ON THE ROUTED TOP
+# Repair on the extracted wires of the routed top, with only the changed nets
+# routed again:
+# - nets that share an instance's name are renamed first, since OpenSTA's
+#   SPEF reader takes such a net's nodes for the instance's pins;
+# - the one clock wire longer than 150 um is fed from further up the tree,
+#   and clock leaves whose register clock pins see more than 75 ps of slew
+#   are split;
+# - slew, setup and hold repair on the extracted wires, where new and changed
+#   nets take estimated wires;
+# - unchanged cells are locked while the new and resized ones are legalized;
+# - the top is routed again in full, globally with resistance-aware layer
+#   assignment (the incremental router rerouted every net of a read
+#   database and took 28 minutes in runs/top_r1.rst), then in detail.
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(RESULT_DIR)/6_route_unfilled.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+# The ECO repairs with its own margins, not the global route's floors
+set ::setup_margin_floor 0
+set ::hold_margin_floor 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(RESULT_DIR)/reports
+
+# NET NAMES
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "ECO: renamed $renamed nets that shared an instance's name"
+
+# EXTRACTED WIRES
+# The routed top as it stands, for the clock edits' measures
+set spef_file $::env(RESULT_DIR)/6_route.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
+
+proc report_state {title} {
+  puts "ECO $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -violators
+}
+report_state "before repair"
+
+# STATE BEFORE THE EDITS
+# Each signal net's pins, and each instance's master and location
+proc net_pins {net} {
+  set pins {}
+  foreach it [$net getITerms] {
+    lappend pins [[$it getInst] getName]/[[$it getMTerm] getName]
+  }
+  foreach bt [$net getBTerms] { lappend pins [$bt getName] }
+  return [lsort $pins]
+}
+proc routable {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[routable $net]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# CLOCK NETS
+# Every net from a register's or a macro's clock pin back through buffers,
+# inverters and clock gates to the clock port
+proc clock_nets {} {
+  set found {}
+  set queue {}
+  foreach inst [$::block getInsts] {
+    foreach it [$inst getITerms] {
+      if {[[$it getMTerm] getName] in {CLK clk} && [$it getNet] ne "NULL"} { lappend queue [$it getNet] }
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach it [$net getITerms] {
+      if {![$it isOutputSignal]} continue
+      set inst [$it getInst]
+      set master [[$inst getMaster] getName]
+      set input ""
+      if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+        set input A
+      } elseif {[string match ICG* $master]} {
+        set input CLK
+      }
+      if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm $input] getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc net_driver {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} { return $it }
+  }
+  return NULL
+}
+
+proc new_clock_buffer {master name sinks feed x y} {
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $net
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# LONG CLOCK WIRES
+# The tree stage timed its wires as M5. Routed, the net from the main tree's
+# west branch point to the leaves of the east strip had to cross the slices,
+# whose obstructions reach M6, through a channel, on M4 and M5: 238 um of
+# wire, 113 ps at FF and 358 ps of slew at its far end. It put the result
+# registers 70 to 84 ps after the mean, against 42 (top_r2), with 24 ps (SS)
+# of that from the delay buffers that the tree stage had put in front of
+# some of them for its estimated wires. The channels have no rows for
+# repeaters. With the resistance-aware global route below, that wire's
+# guides take M6 and M7 (169 and 94 um), which have about a third less
+# resistance, so it should lose about 37 ps at each corner; the buffers
+# upstream take 1.8 times as long at SS as at FF. So a clock load more than
+# 150 um from its driver loses the port registers' delay buffers below it,
+# and gets a driver of its own beside the old one, fed one buffer further up
+# the tree (15 ps at FF, 26 at SS): this should put the east registers about
+# 18 ps after the mean at FF and 23 ps before it at SS.
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+proc sta_of {it} {
+  return [sta::find_pin [[$it getInst] getName]/[[$it getMTerm] getName]]
+}
+proc net_arrival {net side} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} { return 0.0 }
+  return [get_property [sta_of $driver] arrival_${side}_rise]
+}
+proc tree_below {net} {
+  set insts {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} continue
+      set inst [$it getInst]
+      lappend insts $inst
+      set out [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  return $insts
+}
+# The top registers' mean clock arrival, late at SS and early at FF
+proc register_means {} {
+  set sums {max 0.0 min 0.0}
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    foreach side {max min} { dict set sums $side [expr {[dict get $sums $side] + [get_property $pin arrival_${side}_rise]}] }
+    incr count
+  }
+  return [dict create max [expr {[dict get $sums max] / $count}] min [expr {[dict get $sums min] / $count}]]
+}
+set long_loads {}
+foreach net [clock_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  foreach load [$net getITerms] {
+    if {$load eq $driver} continue
+    lassign [$load getAvgXY] found lx ly
+    set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($::dbu)}]
+    if {$length > 150.0} { lappend long_loads [list $net $load $length $dx $dy] }
+  }
+}
+set retapped 0
+foreach item $long_loads {
+  lassign $item net load length dx dy
+  set below [[[$load getInst] findITerm Y] getNet]
+  set delays 0
+  foreach inst [tree_below $below] {
+    if {![string match port_clock_delay_* [$inst getName]]} continue
+    set feed [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach it [$out getITerms] {
+      if {[$it getInst] eq $inst} continue
+      $it disconnect
+      $it connect $feed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr delays
+  }
+  # Each register's offset from the mean at both corners
+  set means [register_means]
+  set offsets {}
+  foreach inst [tree_below $below] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [sta_of $clock]
+    lappend offsets [list [expr {[get_property $pin arrival_max_rise] - [dict get $means max]}] \
+      [expr {[get_property $pin arrival_min_rise] - [dict get $means min]}]]
+  }
+  # One buffer further up
+  set input [[[[net_driver $net] getInst] findITerm A] getNet]
+  set best [[[[net_driver $input] getInst] findITerm A] getNet]
+  set best_gains [list [expr {[net_arrival $input max] - [net_arrival $best max]}] \
+    [expr {[net_arrival $input min] - [net_arrival $best min]}]]
+  set worst_before 0.0
+  foreach pair $offsets { foreach value $pair { set worst_before [expr {max($worst_before, abs($value))}] } }
+  puts [format "ECO: %s to %s, %.1f um: %d port delay buffers out; %d registers below, worst %.1f ps from the mean" \
+    [$net getName] [[$load getInst] getName] $length $delays [llength $offsets] $worst_before]
+  new_clock_buffer $clock_master clock_branch_$retapped [list $load] $best $dx $dy
+  puts [format "ECO: fed from %s, %.1f ps earlier at SS and %.1f at FF before the new route" \
+    [$best getName] {*}$best_gains]
+  incr retapped
+}
+puts "ECO: $retapped long clock wires fed from upstream"
+
+# CLOCK LEAVES WITH SLOW EDGES
+# One leaf of 30 registers had 136 ps at its input and gave 88 to 93 ps of
+# clock pin slew at FF and TT, against 60, and 114 ps at SS (top_r2). A leaf
+# whose register clock pins see more than 75 ps at the slowest corner (the
+# other leaves stayed under 60 ps at TT with up to 72 ps at SS) is split in
+# two along its longer side, and both halves are driven by a BUFx12f, the
+# new one at its sinks' median.
+proc pin_slew {it} {
+  set pin [sta::find_pin [[$it getInst] getName]/[[$it getMTerm] getName]]
+  if {$pin eq ""} { return 0.0 }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set split 0
+foreach net [clock_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  set sinks {}
+  set worst 0.0
+  foreach it [$net getITerms] {
+    if {$it eq $driver} continue
+    set master [[$it getInst] getMaster]
+    if {[$master isBlock] || [[$it getMTerm] getName] ne "CLK"} continue
+    lappend sinks $it
+    set worst [expr {max($worst, [pin_slew $it])}]
+  }
+  if {[llength $sinks] < 4 || $worst <= 75.0} continue
+  set xs [lmap it $sinks { lindex [$it getAvgXY] 1 }]
+  set ys [lmap it $sinks { lindex [$it getAvgXY] 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set ordered [lsort -real -index 1 [lmap it $sinks { list $it [lindex [$it getAvgXY] $axis] }]]
+  set half [expr {[llength $ordered] / 2}]
+  set moved [lmap pair [lrange $ordered $half end] { lindex $pair 0 }]
+  set mx [lsort -integer [lmap it $moved { lindex [$it getAvgXY] 1 }]]
+  set my [lsort -integer [lmap it $moved { lindex [$it getAvgXY] 2 }]]
+  set x [lindex $mx [expr {[llength $mx] / 2}]]
+  set y [lindex $my [expr {[llength $my] / 2}]]
+  set leaf [$driver getInst]
+  set feed [[$leaf findITerm A] getNet]
+  $leaf swapMaster $clock_master
+  new_clock_buffer $clock_master clock_split_$split $moved $feed $x $y
+  puts [format "ECO: %s split, %.1f ps of clock pin slew, %d of %d sinks to clock_split_%d" \
+    [$net getName] $worst [llength $moved] [llength $sinks] $split]
+  incr split
+}
+puts "ECO: $split clock leaves split"
+
+# The clock nets that these edits changed lose their wires, and the top is
+# extracted again. Estimated wires go on every net first and the extracted
+# ones over them, so that the changed clock nets, and the nets that the
+# repairs below create or change, carry estimates.
+set clock_edits 0
+foreach net [$block getNets] {
+  if {![routable $net] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [net_pins $net]} continue
+  odb::dbWire_destroy [$net getWire]
+  incr clock_edits
+}
+puts "ECO: $clock_edits clock nets unrouted"
+set spef_file $::env(RESULT_DIR)/6_eco_clock.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef_file
+estimate_parasitics -placement
+read_spef $spef_file
+report_state "after the clock edits"
+
+# REPAIR
+# Setup repair takes buffers out of long nets, so slew is repaired again
+# after it.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 8
+report_state "after repair"
+
+# SLOW WIRES ON FAILING PATHS
+# The core reset crossed the die twice, through the channels between the
+# slices, on 143 um of M2 at a time: 207 and 232 ps of wire at SS (top_r2).
+# The channels have no rows for repeaters. The global router's
+# resistance-aware layer assignment below is to move such wires to the
+# upper layers: each net on a path that still misses setup by less than
+# 10 ps of margin, with more than 30 ps from its driver to a load, is
+# listed here, and with the layers of its new global route after it.
+set slow_wires {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10.0] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      lassign $previous driver driver_arrival
+      if {$arrival - $driver_arrival > 30.0} {
+        set net [get_nets -of_objects $pin]
+        dict set slow_wires [get_full_name $net] [format "%.1f" [expr {$arrival - $driver_arrival}]]
+      }
+    }
+    if {[get_property $pin direction] eq "output"} { set previous [list $pin $arrival] }
+  }
+}
+dict for {name delay} $slow_wires { puts "ECO: slow wire $name, $delay ps" }
+puts "ECO: [dict size $slow_wires] slow wires on failing paths"
+
+# LEGALIZATION
+# Only new and resized cells move. A threshold-voltage swap keeps the
+# footprint and the pins, so its cell stays where it is.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master location
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[footprint [[$inst getMaster] getName]] ne [footprint $master]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# WIRES TO ROUTE AGAIN
+# The top is routed again in full on new global routes. Routing only the
+# changed nets around the old wires (1,256 nets here) started at 843,050
+# violations in the detailed router's first pass and stopped in its
+# connectivity check on nets that it had not touched.
+set changed_cells {}
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    incr new_cells
+    continue
+  }
+  lassign [dict get $cells_before $name] master location
+  if {[footprint [[$inst getMaster] getName]] ne [footprint $master] || [$inst getLocation] ne $location} {
+    dict set changed_cells $name 1
+  }
+}
+set changed_nets 0
+set rerouted 0
+foreach net [$block getNets] {
+  if {![routable $net]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr changed_nets
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $changed_cells] cells new, moved or resized ($new_cells new), $changed_nets nets changed, $rerouted nets to route again"
+
+# ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt \
+  -resistance_aware -verbose
+# The layers that the slow wires' guides now take
+dict for {name delay} $slow_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set layers {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    dict set layers $layer [expr {([dict exists $layers $layer] ? [dict get $layers $layer] : 0.0) + $length}]
+  }
+  puts "ECO: $name guides $layers"
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULT_DIR)/6_eco_unfilled.odb
+
+# FILL
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Names again: the repairs may have named a net like an instance
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
+}
+write_db $::env(RESULT_DIR)/6_eco.odb
