@@ -156,14 +156,26 @@ MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
 # again. The final stage takes the result.
 
 # The top's own ECO (flow/comacchio_lb/eco.tcl) also repairs its clock wires,
-# and routes again only the nets that changed.
-eco-comacchio_lb: route-comacchio_lb
+# and routes the whole top again. It runs twice, the second time on the
+# first round's wires.
+ECO_INPUTS_comacchio_lb := $(SDC_comacchio_lb) flow/scripts/libraries.tcl flow/scripts/extraction.tcl \
+  flow/comacchio_lb/eco.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl
+
+eco1-comacchio_lb: route-comacchio_lb
+	@$(STAGE) --name eco1-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/eco1 --log $(BUILD)/comacchio_lb/logs/eco1.log \
+	  --inputs $(BUILD)/comacchio_lb/6_route_unfilled.odb $(ECO_INPUTS_comacchio_lb) \
+	  --outputs $(BUILD)/comacchio_lb/6_eco1_unfilled.odb \
+	  -- $(call stage_env,comacchio_lb) ECO_INPUT=6_route_unfilled.odb ECO_OUTPUT=6_eco1 \
+	    $(OPENROAD) flow/comacchio_lb/eco.tcl
+
+eco-comacchio_lb: eco1-comacchio_lb
 	@$(STAGE) --name eco-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/eco --log $(BUILD)/comacchio_lb/logs/eco.log \
-	  --inputs $(BUILD)/comacchio_lb/6_route_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
-	    flow/scripts/extraction.tcl flow/comacchio_lb/eco.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+	  --inputs $(BUILD)/comacchio_lb/6_eco1_unfilled.odb $(ECO_INPUTS_comacchio_lb) \
 	  --outputs $(BUILD)/comacchio_lb/6_eco.odb \
-	  -- $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco.tcl
+	  -- $(call stage_env,comacchio_lb) ECO_INPUT=6_eco1_unfilled.odb ECO_OUTPUT=6_eco \
+	    $(OPENROAD) flow/comacchio_lb/eco.tcl
 
 eco-%: route-%
 	@$(STAGE) --name eco-$* \

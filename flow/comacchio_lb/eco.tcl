@@ -12,8 +12,12 @@
 # - the top is routed again in full, globally with resistance-aware layer
 #   assignment (the incremental router rerouted every net of a read
 #   database and took 28 minutes in runs/top_r1.rst), then in detail.
+#
+# The stage runs twice (Makefile): ECO_INPUT names the routed database
+# without fill, ECO_OUTPUT the stem of the databases written.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $::env(RESULT_DIR)/6_route_unfilled.odb
+set eco_output $::env(RESULT_DIR)/$::env(ECO_OUTPUT)
+read_db $::env(RESULT_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -43,7 +47,7 @@ puts "ECO: renamed $renamed nets that shared an instance's name"
 
 # EXTRACTED WIRES
 # The routed top as it stands, for the clock edits' measures
-set spef_file $::env(RESULT_DIR)/6_route.spef
+set spef_file ${eco_output}_before.spef
 source $::env(FLOW_DIR)/scripts/extraction.tcl
 
 proc report_state {title} {
@@ -141,14 +145,15 @@ proc new_clock_buffer {master name sinks feed x y} {
 # registers 70 to 84 ps after the mean, against 42 (top_r2), with 24 ps (SS)
 # of that from the delay buffers that the tree stage had put in front of
 # some of them for its estimated wires. The channels have no rows for
-# repeaters. With the resistance-aware global route below, that wire's
-# guides take M6 and M7 (169 and 94 um), which have about a third less
-# resistance, so it should lose about 37 ps at each corner; the buffers
-# upstream take 1.8 times as long at SS as at FF. So a clock load more than
-# 150 um from its driver loses the port registers' delay buffers below it,
-# and gets a driver of its own beside the old one, fed one buffer further up
-# the tree (15 ps at FF, 26 at SS): this should put the east registers about
-# 18 ps after the mean at FF and 23 ps before it at SS.
+# repeaters. The resistance-aware global route below puts that wire on M6
+# and M7 (169 and 94 um), a third less resistance, and the buffers upstream
+# take 1.8 times as long at SS as at FF. So a clock load more than 150 um
+# from its driver loses the port registers' delay buffers below it, and is
+# fed one buffer further up the tree (12 to 15 ps at FF, 24 to 27 at SS), by
+# a driver of its own beside the old one, if that brings the registers
+# below it nearer the mean at the worse of the two corners. One such move
+# in each round: after the first, these registers stood on average 3 ps
+# after the mean at SS and 46 ps after it at FF.
 set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 proc sta_of {it} {
   return [sta::find_pin [[$it getInst] getName]/[[$it getMTerm] getName]]
@@ -228,18 +233,31 @@ foreach item $long_loads {
     lappend offsets [list [expr {[get_property $pin arrival_max_rise] - [dict get $means max]}] \
       [expr {[get_property $pin arrival_min_rise] - [dict get $means min]}]]
   }
-  # One buffer further up
-  set input [[[[net_driver $net] getInst] findITerm A] getNet]
+  set driver [[net_driver $net] getInst]
+  set input [[$driver findITerm A] getNet]
   set best [[[[net_driver $input] getInst] findITerm A] getNet]
-  set best_gains [list [expr {[net_arrival $input max] - [net_arrival $best max]}] \
-    [expr {[net_arrival $input min] - [net_arrival $best min]}]]
-  set worst_before 0.0
-  foreach pair $offsets { foreach value $pair { set worst_before [expr {max($worst_before, abs($value))}] } }
-  puts [format "ECO: %s to %s, %.1f um: %d port delay buffers out; %d registers below, worst %.1f ps from the mean" \
-    [$net getName] [[$load getInst] getName] $length $delays [llength $offsets] $worst_before]
-  new_clock_buffer $clock_master clock_branch_$retapped [list $load] $best $dx $dy
-  puts [format "ECO: fed from %s, %.1f ps earlier at SS and %.1f at FF before the new route" \
-    [$best getName] {*}$best_gains]
+  set gain_late [expr {[net_arrival $input max] - [net_arrival $best max]}]
+  set gain_early [expr {[net_arrival $input min] - [net_arrival $best min]}]
+  set worst 0.0
+  set worst_moved 0.0
+  foreach pair $offsets {
+    lassign $pair late early
+    set worst [expr {max($worst, abs($late), abs($early))}]
+    set worst_moved [expr {max($worst_moved, abs($late - $gain_late), abs($early - $gain_early))}]
+  }
+  puts [format "ECO: %s to %s, %.1f um: %d port delay buffers out; %d registers below, worst %.1f ps from the mean, %.1f if fed from %s" \
+    [$net getName] [[$load getInst] getName] $length $delays [llength $offsets] $worst $worst_moved [$best getName]]
+  # One buffer further up if that brings the registers below nearer the
+  # mean at the worse of the two corners. A driver of this load alone, from
+  # an earlier round, takes the new feed itself.
+  if {$worst_moved >= $worst} continue
+  puts [format "ECO: fed from %s, %.1f ps earlier at SS and %.1f at FF before the new route" [$best getName] $gain_late $gain_early]
+  if {[llength [$net getITerms]] == 2} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $best
+  } else {
+    new_clock_buffer $clock_master clock_branch_$retapped [list $load] $best $dx $dy
+  }
   incr retapped
 }
 puts "ECO: $retapped long clock wires fed from upstream"
@@ -303,7 +321,7 @@ foreach net [$block getNets] {
   incr clock_edits
 }
 puts "ECO: $clock_edits clock nets unrouted"
-set spef_file $::env(RESULT_DIR)/6_eco_clock.spef
+set spef_file ${eco_output}_clock.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef_file
 estimate_parasitics -placement
@@ -312,11 +330,12 @@ report_state "after the clock edits"
 
 # REPAIR
 # Setup repair takes buffers out of long nets, so slew is repaired again
-# after it.
+# after it. It clones no gates: a cloned clock gate of the return lines had
+# 607 ps of slew at its test enable (first round).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 10
 report_state "after repair"
 
 # SLOW WIRES ON FAILING PATHS
@@ -402,7 +421,7 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $changed_cells] cells new, moved or resized ($new_cells new), $changed_nets nets changed, $rerouted nets to route again"
 
 # ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt \
+global_route -congestion_iterations 50 -congestion_report_file $reports/$::env(ECO_OUTPUT)_congestion.rpt \
   -resistance_aware -verbose
 # The layers that the slow wires' guides now take
 dict for {name delay} $slow_wires {
@@ -417,8 +436,8 @@ dict for {name delay} $slow_wires {
   }
   puts "ECO: $name guides $layers"
 }
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $::env(RESULT_DIR)/6_eco_unfilled.odb
+detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
+write_db ${eco_output}_unfilled.odb
 
 # FILL
 set fill_cells {}
@@ -435,4 +454,4 @@ check_placement
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename [$net getName]_net }
 }
-write_db $::env(RESULT_DIR)/6_eco.odb
+write_db ${eco_output}.odb
