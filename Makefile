@@ -177,6 +177,19 @@ eco-comacchio_lb: eco1-comacchio_lb
 	  -- $(call stage_env,comacchio_lb) ECO_INPUT=6_eco1_unfilled.odb ECO_OUTPUT=6_eco \
 	    $(OPENROAD) flow/comacchio_lb/eco.tcl
 
+# Long nets that the reroutes left on M2 and M3 and that break the slew
+# limit or slow a failing path, routed again on M4 to M7 around the other
+# wires (flow/comacchio_lb/eco_wires.tcl). No cell changes.
+wires-comacchio_lb: eco-comacchio_lb
+	@$(STAGE) --name wires-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/wires --log $(BUILD)/comacchio_lb/logs/wires.log \
+	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	    flow/scripts/extraction.tcl flow/comacchio_lb/eco_wires_nets.tcl flow/comacchio_lb/eco_wires.tcl \
+	    flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+	  --outputs $(BUILD)/comacchio_lb/6_wires.odb \
+	  -- bash -c '$(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires_nets.tcl && \
+	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires.tcl'
+
 eco-%: route-%
 	@$(STAGE) --name eco-$* \
 	  --stamp $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/logs/eco.log \
@@ -185,12 +198,18 @@ eco-%: route-%
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/eco.tcl
 
-final-%: eco-%
+# The top's last routed database comes from the slow-wire stage below.
+FINAL_INPUT_lb_slice      := 6_eco.odb
+FINAL_INPUT_comacchio_lb  := 6_wires.odb
+final-lb_slice: eco-lb_slice
+final-comacchio_lb: wires-comacchio_lb
+
+final-%:
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/6_eco.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
+	  --inputs $(BUILD)/$*/$(FINAL_INPUT_$*) $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
 	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
-	  -- bash -c '$(call stage_env,$*) $(OPENROAD) flow/scripts/final.tcl && \
+	  -- bash -c '$(call stage_env,$*) FINAL_INPUT=$(FINAL_INPUT_$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'
 
 # SLICE VIEWS

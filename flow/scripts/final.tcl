@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
-read_db $::env(RESULT_DIR)/6_eco.odb
+# FINAL_INPUT names the last routed database of the level
+read_db $::env(RESULT_DIR)/$::env(FINAL_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

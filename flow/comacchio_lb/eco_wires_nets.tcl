@@ -1,0 +1,50 @@
+# SLOW WIRES OF THE ROUTED TOP: the nets
+# First of the two sessions of the slow-wire stage (eco_wires.tcl): the
+# extracted top, and the nets to route again written to
+# reports/wires_nets.txt. Extraction drops the detailed router's patches
+# from the wires, after which the router finds nets that it does not route
+# broken (checkConnectivity), so the routing is a session of its own.
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(RESULT_DIR)/reports
+set spef_file $::env(RESULT_DIR)/6_wires_before.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The nets
+set slow {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} { error "no pin $name" }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} { dict set slow [$net getName] slew }
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > 50.0} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL"} { dict set slow [$net getName] setup }
+    }
+    if {[get_property $pin direction] eq "output"} { set previous $arrival }
+  }
+}
+
+set out [open $reports/wires_nets.txt w]
+dict for {name why} $slow { puts $out [list $name $why] }
+close $out
+puts "WIRES: [dict size $slow] nets"
