@@ -84,13 +84,14 @@ The testbench runs are selected with ``+test=NAME`` on
        top's tree holds the levels' mean arrivals within 60 ps.
      - the flat timing script across both levels, at both corners in both
        modes, listing every slice port path against its budget
-       (``make flat-timing``, ``runs/flat_r1.rst``, and flat_r2 in
-       ``runs/top_r2.rst``). It has run and stays open: on the rebuilt top
-       the slices' registers come 13 to 32 ps before the top's mean at SS,
-       inside the 60 ps, but the event outputs of the two southern slices
-       take up to 553 ps outside against 440, and the hold of ``rsp_hit``
-       and ``rsp_valid`` into the top's return registers fails by up to
-       67 ps.
+       (``make flat-timing``, ``runs/flat_r1.rst``, flat_r2 in
+       ``runs/top_r2.rst`` and flat_r3 in ``runs/top_r3.rst``). It has run
+       and stays open. On the top after its ECO (flat_r3) every slice port
+       path meets its budgets, and the slices' registers come 11 to 25 ps
+       before the top's mean at SS, inside the 60 ps; the assembly misses
+       setup by 7.6 ps (the core reset), hold by 5.1 ps at FF (a slice's
+       ``rsp_valid`` into the top's return registers) and, in shift mode,
+       hold by 21.3 ps at SS on the AHB reset input.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case

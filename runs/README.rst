@@ -251,3 +251,58 @@ files the run used.
      - 
      - 
      - top_r2.rst
+   * - top_r3 round 1a
+     - comacchio_lb
+     - d69a584
+     - ECO on the routed top, one round, full reroute (final stage)
+     - −23.1
+     - −91.3
+     - −37.4 (SS), −34.8 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - top_r3.rst
+   * - top_r3 (eco1, eco)
+     - comacchio_lb
+     - 768cd6e
+     - ECO, two rounds, each a full reroute (final stage)
+     - −35.7
+     - −35.7
+     - +4.5 (extracted), −20.5 (shift, SS)
+     - 0
+     - 0 (router)
+     - 
+     - top_r3.rst
+   * - top_r3 (wires)
+     - comacchio_lb
+     - fe65abd
+     - 18 slow nets routed again on M4 to M7 (final stage)
+     - −9.0
+     - −12.0
+     - +5.2 (extracted), −20.5 (shift, SS)
+     - 0
+     - 0 (router)
+     - 
+     - top_r3.rst
+   * - signoff_top_r3
+     - comacchio_lb
+     - fe65abd
+     - whole sign-off run
+     - −9.0
+     - −12.0
+     - +5.5 (func, FF), −20.5 (shift, SS)
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - top_r3.rst
+   * - flat_r3
+     - assembly
+     - fe65abd
+     - flat timing, SS and FF, both modes
+     - −7.6
+     - −10.6
+     - −5.1 (func, FF), −21.3 (shift, SS)
+     - 
+     - 
+     - 
+     - top_r3.rst

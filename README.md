@@ -12,7 +12,7 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r2`, commit 117f020) with its
+The routed top (209.5 x 595.9 um, run `top_r3`, commit fe65abd) with its
 four slices in one column, the header and map path in the west strip and the
 return merge in the east strip; and the routed slice
 (140.4 um square, runs `route_r5` and `eco_r1`, commit 8070957) with its four
@@ -24,15 +24,13 @@ routed to GDS with designed clock trees. The slice's full sign-off run passes
 25 checks, among them DRC, LVS, routing, equivalence, crossings, gate-level
 simulation, coverage, mutants and IR drop, and stands open on slack (−11.5 ps
 setup on input paths, −1.0 ps hold on one scan path) and on the slew of three
-pins. The top, rebuilt from synthesis on the slice's final views (`top_r2`),
-passes every check that its sign-off runs made but three: among them LVS,
-DRC, routing (no marker), IR drop (1.64% against its 2%), structure, crossings,
-equivalence, gate-level simulation, bench and coverage; it misses slack
-(−128.8 ps setup on the core reset to the counters, −40.0 ps hold), port
-register skew and clock pin slew, and electrical slew. Mutants were not run
-on the rebuilt top (they passed on its RTL); DRC passed in a run of its own
-on the 252 windows drawn (`runs/top_r2.rst`). The open items are in
-`signoff/pending` and at the end of this file.
+pins. The top, rebuilt from synthesis on the slice's final views (`top_r2`)
+and taken through two ECO rounds and a slow-wire stage on its routed
+database (`top_r3`), passes every check of its full sign-off run but two
+(`signoff_top_r3`): slack (−9.0 ps setup on two endpoints of the core reset,
+−20.5 ps hold in shift mode on the AHB reset input) and the slew of 16 pins.
+Clock skew, port register skew and clock pin slew now pass. The open items
+are in `signoff/pending` and at the end of this file.
 
 ## Targets and results
 
@@ -51,18 +49,19 @@ SRAM's typical-only model and are estimates.
 | top cells | about 16,000 | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
 | top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um, map SRAMs 1.152 um apart | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 12.0% of final cells; top 4.2% of final cells | `check-physical`, bb8271e (slice), 117f020 (top) |
-| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, bb8271e (slice), 117f020 (top) |
+| SLVT share | at most 35% | slice 12.0% of final cells; top 4.3% of final cells | `check-physical`, bb8271e (slice), fe65abd (top) |
+| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, bb8271e (slice), fe65abd (top) |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
-| slices' registers against the top's mean | within 60 ps | 13 to 32 ps early at SS, 0 to 20 ps early at FF (flat); −13.8 to +5.2 ps in the flow's tree stage | `flat_r2`, `top_r2`, 117f020 |
+| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r3`, fe65abd |
 | slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r6`, 8070957 |
-| top routing | no violation | 0 router violations; routing, LVS and DRC (on the 252 windows drawn) pass | `signoff_top_r2`, 117f020 |
+| top routing | no violation | 0 router violations; routing, LVS and DRC pass in the whole sign-off run | `signoff_top_r3`, fe65abd |
 | slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r6`, 8070957 |
 | slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r6`, 8070957 |
-| top setup and hold, routed | met | setup −128.8 ps at SS (16 endpoints, core reset to the counters), hold −40.0 ps at FF (33 endpoints), −26.5 ps in shift (sign-off) | `signoff_top_r2`, 117f020 |
-| flat timing | closes at both corners in every mode | does not close: `func` setup −127.9 ps (the top's reset paths), hold −67.2 ps at FF (`u_slice2/rsp_hit` into the top), 7 slice event outputs over the 440 ps outside budget; slices' registers 13 to 32 ps before the top's mean at SS | `flat_r2`, 117f020 |
-| power on the workload | | slice 28.4 mW, top level 139.2 mW with 132.5 mW in its macros (estimates) | `signoff_r6`, `signoff_top_r2` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r6`, `signoff_top_r2` |
+| top setup and hold, routed | met | setup −9.0 ps at SS (2 endpoints, core reset to the counters); hold met in `func` (+5.5 ps at FF), −20.5 ps in `shift` on `hresetn` (sign-off) | `signoff_top_r3`, fe65abd |
+| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 33.1 ps (SS), 14.9 ps (TT), 18.8 ps (FF); clock pin slew 55.5 ps at TT | `signoff_top_r3`, fe65abd |
+| flat timing | closes at both corners in every mode | does not close: `func` setup −7.6 ps (core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top), `shift` hold −21.3 ps at SS (`hresetn`); every slice port path within its budgets | `flat_r3`, fe65abd |
+| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r6`, `signoff_top_r3` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r6`, `signoff_top_r3` |
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top: slack, clocks and electrical open, every other check run passes | `signoff_r6`, `signoff_top_r2` |
 
@@ -82,7 +81,7 @@ at both levels. It takes about 30 minutes.
 | target | result |
 |---|---|
 | `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO stage, and its LEF and Liberty views |
-| `make final-comacchio_lb` | the top to GDS on the slice's views |
+| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database and the slow-wire stage |
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
@@ -119,28 +118,30 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 - The slice (`signoff/pending`): setup −11.5 ps on 32 input paths into port
   registers that the tree clocks up to 59 ps early, hold −1.0 ps on one scan
   path, three pins at up to 348 ps of slew.
-- The top (`signoff/pending`, run `top_r2`): setup −128.8 ps on the core
-  reset from the reset synchronizer across the die to the counters, paths
-  that met at global route (+8.3 ps) and lost it on the extracted wires of
-  two long buffered nets; hold −40.0 ps at FF on 33 endpoints, the worst a
-  scan path inside `u_return` between registers clocked 107 ps apart, and −26.5 ps in shift from
-  `scan_in[19]`; port register skew up to 84.5 ps against 42 ps (the result
-  registers, which the tree stage had put within 20 ps on estimated wires);
-  clock pin slew 92.8 ps against 60 ps on 11 pins; 47 pins over the slew
-  limit at the inputs of repair's wire buffers. The top's ECO stage is still
-  a copy (an incremental global route of the routed top stayed 28 minutes on
-  one thread in `top_r1`), so nothing mends these on the routed database
-  yet; a full reroute after repair, as the slice's ECO stage does, is the
-  next step.
-- Flat timing does not close (`runs/top_r2.rst`, flat_r2): setup −127.9 ps
-  (the same reset paths), hold −67.2 ps at FF on the slices' `rsp_hit` and
-  `rsp_valid` into the top, and the event outputs of `u_slice2` and
-  `u_slice3` take up to 553 ps outside the slice against 440 ps.
+- The top (`signoff/pending`, run `top_r3`): setup −9.0 ps on two
+  endpoints of the core reset, whose wires cross the die twice through the
+  channels between the slices, which have no rows for repeaters; hold
+  −20.5 ps in shift mode only, on the AHB reset input `hresetn` into its
+  synchronizer, which the ECO's hold repair (run in the functional mode)
+  does not see; 16 pins over the slew limit, worst 463 ps, at the far ends
+  of long nets. The ECO reroutes the whole top in each round, and each
+  reroute puts some nets that repair has just made on M2 and M3, since with
+  estimated wires they carry no timing weight in the resistance-aware global
+  route; the slow-wire stage mends those afterwards, 18 nets in this run.
+  Routing only the changed nets inside an ECO round stopped in the detailed
+  router's connectivity check: the extraction in the same session drops the
+  router's patches (`runs/top_r3.rst`).
+- Flat timing does not close (`runs/top_r3.rst`, flat_r3): setup −7.6 ps
+  (the core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top's
+  return registers) and −21.3 ps at SS in shift mode (the AHB reset input).
+  Every slice port path now meets its budgets.
 - Detailed routing of the top took 29 iterations and 105 minutes to reach
-  zero violations, against 49 minutes for `top_r1`: 4,121 hold buffers from
-  the tree stage crowd the west strip beside the header pins. A hold margin
-  of 20 ps at global route added 3,366 more there, and routing did not
-  converge (stopped at 17,411 violations); the margin stays at 10 ps.
+  zero violations in `top_r2`, against 49 minutes for `top_r1`: 4,121 hold
+  buffers from the tree stage crowd the west strip beside the header pins. A
+  hold margin of 20 ps at global route added 3,366 more there, and routing
+  did not converge (stopped at 17,411 violations); the margin stays at
+  10 ps. The ECO's reroutes, with resistance-aware global routes, took 7 to
+  9 iterations and 16 to 18 minutes each.
 - The clock trees are long: the slice's registers sit 363 ps behind its pin
   and the top's about 600 ps behind `clk`, so every port register needs tens
   of picoseconds of hold buffering against the 5% derates. A slice tree
@@ -148,9 +149,13 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 - The slice ends at 55.2% utilization against the planned 52% (the project's
   own check allows 3 points and fails), mostly from 4,600 hold buffers.
 - The slice's stage stamps predate an edit of the shared tree stage
-  (5822c73) that removed code no level reaches, so a rebuild reruns the
-  slice from its tree stage; the rebuilt top ran with the slice's stages
-  held (`-o abstract-lb_slice`).
+  (5822c73) that removed code no level reaches, and one of the final stage
+  (fe65abd) that names its input database, so a rebuild reruns the slice
+  from its tree stage; the rebuilt top ran with the slice's stages held
+  (`-o abstract-lb_slice`). Its second ECO round and slow-wire stage ran
+  with the earlier rounds held too (`-o eco1-comacchio_lb`, `-o
+  eco-comacchio_lb`), on databases that their committed scripts make
+  (`runs/top_r3.rst`).
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
 - The locked limits give `cells = 48000` for the slice and `32000` for the
