@@ -306,3 +306,14 @@ files the run used.
      - 
      - 
      - top_r3.rst
+   * - signoff_r7
+     - lb_slice
+     - 898c76d (slice built at 8070957)
+     - whole sign-off run again, for the top's ``levels`` check
+     - −11.5
+     - −48.4
+     - −1.0
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - top_r3.rst

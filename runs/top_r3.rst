@@ -292,3 +292,19 @@ checks failed, each on its record rather than on the design:
    * - electrical
      - 16 pins over 320 ps of slew at SS, worst 463 ps
      - was 47 pins, 537 ps
+
+Records renewed
+---------------
+
+- ``signoff run signoff/lb_slice.toml -j 9`` (``signoff_r7``), the slice's
+  whole run again on its unchanged database: SIGNOFF OPEN, 26 checks pass,
+  slack (−11.5 ps setup, −1.0 ps hold) and electrical (3 pins, 348 ps) open
+  on their pending rows, as in ``signoff_r6``.
+- ``signoff run signoff/comacchio_lb.toml --only
+  design,bench,size,placement,routing,power,slack,constrained,exceptions,sdc,record
+  --record``: the top's figures written to ``runs/signoff.csv``. Its power
+  read 25.75 mW, since the slice's report was being rewritten at the time
+  and no slice power was counted; ``--only power --record`` after
+  ``signoff_r7`` wrote 139.28 mW.
+- ``--only levels,power,record``: record passes; levels stands OPEN, on
+  the slice's report, which says OPEN with its items listed at its level.

@@ -21,14 +21,17 @@ table SRAMs along the north edge.
 **Status.** Not signed off. The RTL was frozen at commit 8070957 and changed
 once since, with its reason (`doc/spec.rst`, RTL freeze). Both levels are
 routed to GDS with designed clock trees. The slice's full sign-off run passes
-25 checks, among them DRC, LVS, routing, equivalence, crossings, gate-level
+26 checks (`signoff_r7`), among them DRC, LVS, routing, equivalence, crossings, gate-level
 simulation, coverage, mutants and IR drop, and stands open on slack (−11.5 ps
 setup on input paths, −1.0 ps hold on one scan path) and on the slew of three
 pins. The top, rebuilt from synthesis on the slice's final views (`top_r2`)
 and taken through two ECO rounds and a slow-wire stage on its routed
 database (`top_r3`), passes every check of its full sign-off run but two
 (`signoff_top_r3`): slack (−9.0 ps setup on two endpoints of the core reset,
-−20.5 ps hold in shift mode on the AHB reset input) and the slew of 16 pins.
+−20.5 ps hold in shift mode on the AHB reset input) and the slew of 16 pins;
+two project checks of that run failed on stale records (the slice's report
+and `runs/signoff.csv`), and after those were renewed `levels` stands open
+on the slice's open items and `record` passes.
 Clock skew, port register skew and clock pin slew now pass. The open items
 are in `signoff/pending` and at the end of this file.
 
@@ -53,17 +56,17 @@ SRAM's typical-only model and are estimates.
 | scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, bb8271e (slice), fe65abd (top) |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
 | slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r3`, fe65abd |
-| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r6`, 8070957 |
+| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r7`, 8070957 |
 | top routing | no violation | 0 router violations; routing, LVS and DRC pass in the whole sign-off run | `signoff_top_r3`, fe65abd |
-| slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r6`, 8070957 |
-| slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r6`, 8070957 |
+| slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r7`, 8070957 |
+| slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r7`, 8070957 |
 | top setup and hold, routed | met | setup −9.0 ps at SS (2 endpoints, core reset to the counters); hold met in `func` (+5.5 ps at FF), −20.5 ps in `shift` on `hresetn` (sign-off) | `signoff_top_r3`, fe65abd |
 | top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 33.1 ps (SS), 14.9 ps (TT), 18.8 ps (FF); clock pin slew 55.5 ps at TT | `signoff_top_r3`, fe65abd |
 | flat timing | closes at both corners in every mode | does not close: `func` setup −7.6 ps (core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top), `shift` hold −21.3 ps at SS (`hresetn`); every slice port path within its budgets | `flat_r3`, fe65abd |
 | power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r6`, `signoff_top_r3` |
 | static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r6`, `signoff_top_r3` |
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top: slack, clocks and electrical open, every other check run passes | `signoff_r6`, `signoff_top_r2` |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top: 26 checks pass, slack and electrical open; `levels` failed on the slice's stale report and, run again after `signoff_r7`, stands open on the slice's open items; `record` failed on stale figures and passed once they were recorded | `signoff_r7`, `signoff_top_r3`, fe65abd |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
