@@ -308,3 +308,23 @@ Records renewed
   ``signoff_r7`` wrote 139.28 mW.
 - ``--only levels,power,record``: record passes; levels stands OPEN, on
   the slice's report, which says OPEN with its items listed at its level.
+
+What is left, and what this run showed
+--------------------------------------
+
+- Setup −9.0 ps on the core reset: its wires cross the die twice through
+  the channels between the slices, which have no rows, so only the layer
+  helps. The slow-wire stage routed that net on M4, where round two had it
+  on M6; keeping nets that already run on M6 and M7 out of that stage, or
+  letting it take M6 and M7 only for horizontal runs across the channels,
+  is the next step. Pipelining the reset to the counters, or placing their
+  reset gates beside the counters, would take the crossing off the path.
+- Hold −20.5 ps in shift mode on ``hresetn``: the ECO repairs hold in the
+  functional mode only. A hold repair in a session with the shift-mode
+  constraints belongs in the slow-wire stage's manner (below).
+- 16 pins over the slew limit, at the far ends of long nets.
+- The slow-wire stage showed that the detailed router keeps the other
+  wires and routes only the unrouted nets cleanly when the session has read
+  the parasitics instead of extracting them. An ECO round could then route
+  only its changed nets, instead of the whole top, with the extraction in a
+  session of its own.

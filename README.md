@@ -133,7 +133,9 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   route; the slow-wire stage mends those afterwards, 18 nets in this run.
   Routing only the changed nets inside an ECO round stopped in the detailed
   router's connectivity check: the extraction in the same session drops the
-  router's patches (`runs/top_r3.rst`).
+  router's patches. The slow-wire stage extracts in a session of its own
+  and routes its nets around the others cleanly, so the ECO rounds could do
+  the same (`runs/top_r3.rst`).
 - Flat timing does not close (`runs/top_r3.rst`, flat_r3): setup −7.6 ps
   (the core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top's
   return registers) and −21.3 ps at SS in shift mode (the AHB reset input).
