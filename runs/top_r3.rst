@@ -98,10 +98,15 @@ slack,clocks,electrical``):
 - port register skew 48.0 ps at FF against 42 (the result registers), SS and
   TT passed;
 - slew over 320 ps on 25 pins at SS, worst 607 ps at the test enable of a
-  clock gate that setup repair had cloned.
+  clock gate of the return lines, ``clone_1_u_return.g_line[9].u_gate.u_icg``,
+  a copy that repair had made before this run (it is in ``top_r2``'s routed
+  database).
 
-So the stage took a second round, a hold margin of 10 ps and no gate
-cloning.
+So the stage took a second round, a hold margin of 10 ps and, since a
+cloned gate can be a clock gate, no gate cloning in its setup repair. The
+comment on this in ``flow/comacchio_lb/eco.tcl`` first said that this
+run's repair had made the copy; it was corrected after the runs, with no
+change to what the script does.
 
 First round (top_r3, eco1)
 --------------------------

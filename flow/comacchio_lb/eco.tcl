@@ -330,8 +330,9 @@ report_state "after the clock edits"
 
 # REPAIR
 # Setup repair takes buffers out of long nets, so slew is repaired again
-# after it. It clones no gates: a cloned clock gate of the return lines had
-# 607 ps of slew at its test enable (first round).
+# after it. It clones no gates, since a cloned gate can be a clock gate: one
+# that an earlier stage's repair had cloned in the return lines had 607 ps
+# of slew at its test enable after the first round.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_design -slew_margin 10 -cap_margin 10
