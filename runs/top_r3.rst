@@ -93,7 +93,8 @@ slack,clocks,electrical``):
 - setup −23.1 ps at SS on 7 endpoints (parser to dispatcher), against
   −128.8 ps: the core reset paths met;
 - hold −37.4 ps at SS, −34.8 ps at FF, −17.1 ps at TT (scan paths into the
-  return lines, which the reroute had moved after the hold repair);
+  return lines; the hold repair had met its margin on the wires from
+  before the reroute);
 - clock pin slew passed (54.4 ps at TT against 60);
 - port register skew 48.0 ps at FF against 42 (the result registers), SS and
   TT passed;
@@ -139,7 +140,8 @@ and +4.5 ps of hold. Sign-off on it (``--only slack,clocks,electrical``,
   25.3 ps at FF against 42 ps, clock pin slew 56.0 ps at TT against 60;
 - setup −35.7 ps on one endpoint: the core reset again, on a wire that
   round two's repair had made (``net11011``) and that the global route put
-  on 150 um of M2, since with an estimated wire it had no timing weight;
+  on 150 um of M2, probably because with an estimated wire it looked fast
+  to the resistance-aware assignment;
 - hold only in shift mode, −20.5 ps at SS on ``hresetn`` into the AHB
   reset synchronizer's first stage, a path that the ECO's functional-mode
   hold repair does not see;
@@ -160,17 +162,19 @@ and 0 violations in three iterations, 11 minutes; stage 14 minutes.
 The first try ran the extraction and the routing in one session and
 stopped in the detailed router's connectivity check on nets that it had not
 touched (``s3_key[92]``, ``s3_key[93]``, ``scan_in[20]``), as the first
-incremental ECO had: extraction drops the router's patches from the wires.
-A scratch trial without extraction, one net unrouted and routed again, had
-passed. The stage now finds its nets in one session and routes in another.
+incremental ECO had. A scratch trial on the same database without the
+extraction, one net unrouted and routed again, had passed; the extraction,
+which drops the router's patches from the wires (``flow/scripts/final.tcl``
+notes it), is the one difference found. The stage now finds its nets in
+one session and routes in another.
 
 Final stage: setup −9.0 ps (TNS −12.0 ps), hold +5.2 ps in the flow's
 extracted report. Sign-off on it (``--only slack,clocks,electrical``,
 ``build/signoff/top_r3_wires``):
 
 - setup −9.0 ps on 2 endpoints (12.0 ps in all), the core reset to two
-  counters: one of the 18 wires, on M6 before, came back on M4 and is slower
-  (167.5 ps against 109.7 ps);
+  counters: one of the 18 wires came back on M4 and is slower than before
+  (167.5 ps against 109.7 ps into ``wire9348``);
 - hold −20.5 ps at SS, −16.2 ps at TT, −14.3 ps at FF, shift mode only,
   ``hresetn`` as before;
 - clocks pass;
@@ -319,8 +323,8 @@ What is left, and what this run showed
 
 - Setup −9.0 ps on the core reset: its wires cross the die twice through
   the channels between the slices, which have no rows, so only the layer
-  helps. The slow-wire stage routed that net on M4, where round two had it
-  on M6; keeping nets that already run on M6 and M7 out of that stage, or
+  helps. The slow-wire stage routed one of its wires on M4 and made it
+  slower; keeping nets that already run on M6 and M7 out of that stage, or
   letting it take M6 and M7 only for horizontal runs across the channels,
   is the next step. Pipelining the reset to the counters, or placing their
   reset gates beside the counters, would take the crossing off the path.
@@ -329,7 +333,7 @@ What is left, and what this run showed
   constraints belongs in the slow-wire stage's manner (below).
 - 16 pins over the slew limit, at the far ends of long nets.
 - The slow-wire stage showed that the detailed router keeps the other
-  wires and routes only the unrouted nets cleanly when the session has read
-  the parasitics instead of extracting them. An ECO round could then route
+  wires and routes only the unrouted nets cleanly when the session has not
+  extracted the wires itself. An ECO round could then route
   only its changed nets, instead of the whole top, with the extraction in a
   session of its own.

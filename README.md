@@ -132,10 +132,10 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   estimated wires they carry no timing weight in the resistance-aware global
   route; the slow-wire stage mends those afterwards, 18 nets in this run.
   Routing only the changed nets inside an ECO round stopped in the detailed
-  router's connectivity check: the extraction in the same session drops the
-  router's patches. The slow-wire stage extracts in a session of its own
-  and routes its nets around the others cleanly, so the ECO rounds could do
-  the same (`runs/top_r3.rst`).
+  router's connectivity check, most likely because the extraction in the
+  same session drops the router's patches. The slow-wire stage extracts in
+  a session of its own and routes its nets around the others cleanly, so
+  the ECO rounds could do the same (`runs/top_r3.rst`).
 - Flat timing does not close (`runs/top_r3.rst`, flat_r3): setup −7.6 ps
   (the core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top's
   return registers) and −21.3 ps at SS in shift mode (the AHB reset input).
@@ -159,7 +159,8 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   from its tree stage; the rebuilt top ran with the slice's stages held
   (`-o abstract-lb_slice`). Its second ECO round and slow-wire stage ran
   with the earlier rounds held too (`-o eco1-comacchio_lb`, `-o
-  eco-comacchio_lb`), on databases that their committed scripts make
+  eco-comacchio_lb`); the committed scripts differ from the ones that ran
+  only in comments and in a rule that takes the same decision there
   (`runs/top_r3.rst`).
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
