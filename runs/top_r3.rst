@@ -329,8 +329,14 @@ What is left, and what this run showed
   is the next step. Pipelining the reset to the counters, or placing their
   reset gates beside the counters, would take the crossing off the path.
 - Hold −20.5 ps in shift mode on ``hresetn``: the ECO repairs hold in the
-  functional mode only. A hold repair in a session with the shift-mode
-  constraints belongs in the slow-wire stage's manner (below).
+  functional mode only. A scratch trial after sign-off, not part of the
+  committed flow or of the signed-off database: on the slow-wire stage's
+  database, with the shift-mode constraints and the final SPEF read (no
+  extraction in the session), every cell locked, hold repair at a 10 ps
+  margin added 7 hold buffers (hold from −21.2 to +10.4 ps in that
+  session's estimate); the global router took the 14 nets without wires and
+  the detailed router reached 0 violations in four iterations (17, 1, 1, 0)
+  around the other wires. Such a step, as a stage, is the next change.
 - 16 pins over the slew limit, at the far ends of long nets.
 - The slow-wire stage showed that the detailed router keeps the other
   wires and routes only the unrouted nets cleanly when the session has not
