@@ -159,23 +159,21 @@ MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
 # and routes the whole top again. It runs twice, the second time on the
 # first round's wires.
 ECO_INPUTS_comacchio_lb := $(SDC_comacchio_lb) flow/scripts/libraries.tcl flow/scripts/extraction.tcl \
-  flow/comacchio_lb/eco.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl
+  flow/comacchio_lb/eco.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl
+
+# eco_round,NAME,STAMP,INPUT DATABASE,OUTPUT STEM,OUTPUT CHECKED
+eco_round = @$(STAGE) --name $(1) \
+  --stamp $(BUILD)/comacchio_lb/stamps/$(2) --log $(BUILD)/comacchio_lb/logs/$(2).log \
+  --inputs $(BUILD)/comacchio_lb/$(3) $(ECO_INPUTS_comacchio_lb) \
+  --outputs $(BUILD)/comacchio_lb/$(5) \
+  -- $(call stage_env,comacchio_lb) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    $(OPENROAD) flow/comacchio_lb/eco.tcl
 
 eco1-comacchio_lb: route-comacchio_lb
-	@$(STAGE) --name eco1-comacchio_lb \
-	  --stamp $(BUILD)/comacchio_lb/stamps/eco1 --log $(BUILD)/comacchio_lb/logs/eco1.log \
-	  --inputs $(BUILD)/comacchio_lb/6_route_unfilled.odb $(ECO_INPUTS_comacchio_lb) \
-	  --outputs $(BUILD)/comacchio_lb/6_eco1_unfilled.odb \
-	  -- $(call stage_env,comacchio_lb) ECO_INPUT=6_route_unfilled.odb ECO_OUTPUT=6_eco1 \
-	    $(OPENROAD) flow/comacchio_lb/eco.tcl
+	$(call eco_round,eco1-comacchio_lb,eco1,6_route_unfilled.odb,6_eco1,6_eco1_unfilled.odb)
 
 eco-comacchio_lb: eco1-comacchio_lb
-	@$(STAGE) --name eco-comacchio_lb \
-	  --stamp $(BUILD)/comacchio_lb/stamps/eco --log $(BUILD)/comacchio_lb/logs/eco.log \
-	  --inputs $(BUILD)/comacchio_lb/6_eco1_unfilled.odb $(ECO_INPUTS_comacchio_lb) \
-	  --outputs $(BUILD)/comacchio_lb/6_eco.odb \
-	  -- $(call stage_env,comacchio_lb) ECO_INPUT=6_eco1_unfilled.odb ECO_OUTPUT=6_eco \
-	    $(OPENROAD) flow/comacchio_lb/eco.tcl
+	$(call eco_round,eco-comacchio_lb,eco,6_eco1_unfilled.odb,6_eco,6_eco.odb)
 
 # Long nets that the reroutes left on M2 and M3 and that break the slew
 # limit or slow a failing path, routed again on M4 to M7 around the other
@@ -184,8 +182,8 @@ wires-comacchio_lb: eco-comacchio_lb
 	@$(STAGE) --name wires-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/wires --log $(BUILD)/comacchio_lb/logs/wires.log \
 	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
-	    flow/scripts/extraction.tcl flow/comacchio_lb/eco_wires_nets.tcl flow/comacchio_lb/eco_wires.tcl \
-	    flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+	    flow/scripts/extraction.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/eco_wires_nets.tcl \
+	    flow/comacchio_lb/eco_wires.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
 	  --outputs $(BUILD)/comacchio_lb/6_wires.odb \
 	  -- bash -c '$(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires_nets.tcl && \
 	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires.tcl'

@@ -343,3 +343,18 @@ What is left, and what this run showed
   extracted the wires itself. An ECO round could then route
   only its changed nets, instead of the whole top, with the extraction in a
   session of its own.
+
+Scripts tidied after the runs
+-----------------------------
+
+After sign-off, the fill step, the walk along failing paths for slow wires
+and the guide report, which the three top ECO scripts each had written out,
+moved into ``flow/comacchio_lb/eco_procs.tcl``, and the two ECO rounds'
+Makefile rules into one call. The shared stages (``flow/scripts/detail_route.tcl``,
+``flow/scripts/eco.tcl``) keep their own fill step, since an edit there
+would make both levels route again. The ECO round's report of slow wires
+now names database nets rather than timer names; it only prints. The
+slow-wire stage's two scripts, run again after the change on the same
+database in a scratch folder, chose the same 18 nets with the same guides
+and routed them to 0 violations in the same three iterations (560, 3, 0);
+the scratch folder was not kept.

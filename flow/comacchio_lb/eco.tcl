@@ -16,6 +16,7 @@
 # The stage runs twice (Makefile): ECO_INPUT names the routed database
 # without fill, ECO_OUTPUT the stem of the databases written.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 set eco_output $::env(RESULT_DIR)/$::env(ECO_OUTPUT)
 read_db $::env(RESULT_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
@@ -347,22 +348,7 @@ report_state "after repair"
 # upper layers: each net on a path that still misses setup by less than
 # 10 ps of margin, with more than 30 ps from its driver to a load, is
 # listed here, and with the layers of its new global route after it.
-set slow_wires {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 10.0] {
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "input"} {
-      lassign $previous driver driver_arrival
-      if {$arrival - $driver_arrival > 30.0} {
-        set net [get_nets -of_objects $pin]
-        dict set slow_wires [get_full_name $net] [format "%.1f" [expr {$arrival - $driver_arrival}]]
-      }
-    }
-    if {[get_property $pin direction] eq "output"} { set previous [list $pin $arrival] }
-  }
-}
+set slow_wires [slow_wires 10.0 30.0 200]
 dict for {name delay} $slow_wires { puts "ECO: slow wire $name, $delay ps" }
 puts "ECO: [dict size $slow_wires] slow wires on failing paths"
 
@@ -426,30 +412,13 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/$::env(E
   -resistance_aware -verbose
 # The layers that the slow wires' guides now take
 dict for {name delay} $slow_wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set layers {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set layer [[$guide getLayer] getName]
-    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
-    dict set layers $layer [expr {([dict exists $layers $layer] ? [dict get $layers $layer] : 0.0) + $length}]
-  }
-  puts "ECO: $name guides $layers"
+  puts "ECO: $name guides [guide_lengths [$block findNet $name]]"
 }
 detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter 64 -verbose 1
 write_db ${eco_output}_unfilled.odb
 
 # FILL
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_and_connect
 
 # Names again: the repairs may have named a net like an instance
 foreach net [$block getNets] {

@@ -9,10 +9,10 @@
 # again globally on M4 to M7 only, and in detail around the wires of every
 # other net, which stay as they are.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reports $::env(RESULT_DIR)/reports
 set slow {}
 set in [open $reports/wires_nets.txt]
@@ -33,15 +33,7 @@ puts "WIRES: [llength $unrouted] nets to route again on M4 to M7"
 # wires), then the detailed route around the others
 set_routing_layers -signal M4-M7 -clock $clock_layers
 global_route -congestion_iterations 50 -congestion_report_file $reports/wires_congestion.rpt -verbose
-foreach net $unrouted {
-  set lengths {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set layer [[$guide getLayer] getName]
-    dict set lengths $layer [format %.1f [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + max([$box dx], [$box dy]) / double($dbu)}]]
-  }
-  puts "WIRES: [$net getName] guides $lengths"
-}
+foreach net $unrouted { puts "WIRES: [$net getName] guides [guide_lengths $net]" }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/wires_drc.rpt -droute_end_iter 64 -verbose 1
 foreach net $unrouted {
@@ -50,13 +42,5 @@ foreach net $unrouted {
 write_db $::env(RESULT_DIR)/6_wires_unfilled.odb
 
 # FILL
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_and_connect
 write_db $::env(RESULT_DIR)/6_wires.odb

@@ -5,6 +5,7 @@
 # from the wires, after which the router finds nets that it does not route
 # broken (checkConnectivity), so the routing is a session of its own.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -12,7 +13,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reports $::env(RESULT_DIR)/reports
 set spef_file $::env(RESULT_DIR)/6_wires_before.spef
 source $::env(FLOW_DIR)/scripts/extraction.tcl
@@ -31,18 +31,7 @@ foreach line [split $text "\n"] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL"} { dict set slow [$net getName] slew }
 }
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > 50.0} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net ne "NULL"} { dict set slow [$net getName] setup }
-    }
-    if {[get_property $pin direction] eq "output"} { set previous $arrival }
-  }
-}
+dict for {name delay} [slow_wires 0.0 50.0 100] { dict set slow $name setup }
 
 set out [open $reports/wires_nets.txt w]
 dict for {name why} $slow { puts $out [list $name $why] }

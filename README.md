@@ -160,7 +160,8 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   (`-o abstract-lb_slice`). Its second ECO round and slow-wire stage ran
   with the earlier rounds held too (`-o eco1-comacchio_lb`, `-o
   eco-comacchio_lb`); the committed scripts differ from the ones that ran
-  only in comments and in a rule that takes the same decision there
+  in comments, in a rule that takes the same decision there, and in shared
+  procedures moved to `flow/comacchio_lb/eco_procs.tcl` afterwards
   (`runs/top_r3.rst`).
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
