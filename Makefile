@@ -175,18 +175,18 @@ eco1-comacchio_lb: route-comacchio_lb
 eco-comacchio_lb: eco1-comacchio_lb
 	$(call eco_round,eco-comacchio_lb,eco,6_eco1_unfilled.odb,6_eco,6_eco.odb)
 
-# Long nets that the reroutes left on M2 and M3 and that break the slew
-# limit or slow a failing path, routed again on M4 to M7 around the other
-# wires (flow/comacchio_lb/eco_wires.tcl). No cell changes.
+# Long nets that break the slew limit or slow a failing path, routed again
+# on M6 and M7 around the other wires, and hold repaired in shift mode
+# (flow/comacchio_lb/eco_wires.tcl).
 wires-comacchio_lb: eco-comacchio_lb
 	@$(STAGE) --name wires-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/wires --log $(BUILD)/comacchio_lb/logs/wires.log \
-	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) $(SHIFT_SDC_comacchio_lb) flow/scripts/libraries.tcl \
 	    flow/scripts/extraction.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/eco_wires_nets.tcl \
 	    flow/comacchio_lb/eco_wires.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
 	  --outputs $(BUILD)/comacchio_lb/6_wires.odb \
 	  -- bash -c '$(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires_nets.tcl && \
-	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires.tcl'
+	    $(call stage_env,comacchio_lb) SHIFT_SDC=$(SHIFT_SDC_comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_wires.tcl'
 
 eco-%: route-%
 	@$(STAGE) --name eco-$* \
@@ -196,11 +196,36 @@ eco-%: route-%
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/eco.tcl
 
-# The top's last routed database comes from the slow-wire stage below.
-FINAL_INPUT_lb_slice      := 6_eco.odb
-FINAL_INPUT_comacchio_lb  := 6_wires.odb
-final-lb_slice: eco-lb_slice
-final-comacchio_lb: wires-comacchio_lb
+# Threshold swaps on the slice's extracted wires, where its ECO stage left
+# a few picoseconds of setup, hold or slew, and the nets still over the slew
+# limit routed again on M4 to M6 (flow/lb_slice/eco_vt.tcl)
+vt-lb_slice: eco-lb_slice
+	@$(STAGE) --name vt-lb_slice \
+	  --stamp $(BUILD)/lb_slice/stamps/vt --log $(BUILD)/lb_slice/logs/vt.log \
+	  --inputs $(BUILD)/lb_slice/6_eco_unfilled.odb $(SDC_lb_slice) flow/scripts/libraries.tcl \
+	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/lb_slice/eco_vt.tcl flow/lb_slice/route.tcl \
+	  --outputs $(BUILD)/lb_slice/6_vt.odb \
+	  -- bash -c '$(call stage_env,lb_slice) ECO_INPUT=6_eco_unfilled.odb ECO_SPEF=6_vt_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
+	    $(call stage_env,lb_slice) $(OPENROAD) flow/lb_slice/eco_vt.tcl'
+
+# Repeaters at the channels' mouths for the nets between the top's two
+# columns that still break the slew limit (flow/comacchio_lb/eco_repeat.tcl)
+repeat-comacchio_lb: wires-comacchio_lb
+	@$(STAGE) --name repeat-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/repeat --log $(BUILD)/comacchio_lb/logs/repeat.log \
+	  --inputs $(BUILD)/comacchio_lb/6_wires_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
+	    flow/comacchio_lb/eco_repeat.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+	  --outputs $(BUILD)/comacchio_lb/6_repeat.odb \
+	  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=6_wires_unfilled.odb ECO_SPEF=6_repeat_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
+	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_repeat.tcl'
+
+# The slice's last routed database comes from the threshold swaps, the
+# top's from the channel repeaters.
+FINAL_INPUT_lb_slice      := 6_vt.odb
+FINAL_INPUT_comacchio_lb  := 6_repeat.odb
+final-lb_slice: vt-lb_slice
+final-comacchio_lb: repeat-comacchio_lb
 
 final-%:
 	@$(STAGE) --name final-$* \

@@ -1,13 +1,19 @@
-# SLOW WIRES OF THE ROUTED TOP
-# After the ECO rounds, a few long nets still run on M2 and M3, whose
-# resistance is about twice that of M4 to M7: each full reroute puts some of
-# the nets that repair has just made, with estimated wires and so no
-# timing weight in the resistance-aware global route, on the lowest layers.
-# This stage changes no cell. It unroutes the nets that drive a pin over the
-# slew limit, and those with more than 50 ps of wire on a path that misses
-# setup (found by eco_wires_nets.tcl in a session of its own), routes them
-# again globally on M4 to M7 only, and in detail around the wires of every
-# other net, which stay as they are.
+# SLOW WIRES AND SHIFT-MODE HOLD OF THE ROUTED TOP
+# After the ECO rounds, a few long nets run slow: the core reset and the
+# counters' event nets cross the die twice, from the reset synchronizer and
+# the counters in the west column to the slices' event pins on their east
+# edge and back, through the 10 um channels between the slices, where no
+# cell can stand. In top_r3 those crossings ran on M4 (146 and 167 um, up to
+# 167.5 ps of wire at SS). M6 and M7 have about 0.6 times the resistance of
+# M4 and M5 in the platform's wire model.
+# This stage unroutes the nets that drive a pin over the slew limit, and
+# those with more than 50 ps of wire on a path that misses setup (found by
+# eco_wires_nets.tcl in a session of its own, which also writes the SPEF
+# read here), and routes them again globally on M6 and M7 only, and in
+# detail around the wires of every other net, which stay as they are.
+# In the same session, hold is repaired in shift mode, which the ECO rounds
+# (functional mode) do not see: every existing cell locked, the new hold
+# buffers legalized, and their nets routed with the slow ones.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
@@ -19,19 +25,67 @@ set in [open $reports/wires_nets.txt]
 foreach line [split [string trim [read $in]] "\n"] { dict set slow {*}$line }
 close $in
 
+# SHIFT-MODE HOLD
+# The shift-mode constraints on the extracted wires of eco_wires_nets.tcl;
+# new nets get estimated wires. No extraction in this session: it would
+# drop the router's patches from the wires (see eco_wires_nets.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef $::env(RESULT_DIR)/6_wires_before.spef
+puts "WIRES: shift-mode hold before repair"
+report_worst_slack -min -digits 1
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+}
+repair_timing -hold -hold_margin 10
+puts "WIRES: shift-mode hold after repair"
+report_worst_slack -min -digits 1
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} { lappend added $inst }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
+}
+check_placement
+set hold_nets {}
+foreach inst $added {
+  puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]"
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set hold_nets [$net getName] 1
+  }
+}
+puts "WIRES: [llength $added] hold buffers on [dict size $hold_nets] nets"
+foreach name [dict keys $hold_nets] {
+  if {![dict exists $slow $name]} { dict set slow $name hold }
+}
+
+# SLOW WIRES
 set unrouted {}
 dict for {name why} $slow {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  if {[$net getWire] eq "NULL" && $why ne "hold"} continue
   puts "WIRES: $name ($why)"
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend unrouted $net
 }
-puts "WIRES: [llength $unrouted] nets to route again on M4 to M7"
+puts "WIRES: [llength $unrouted] nets to route again on M6 and M7"
 
 # Global route of those nets alone (the router takes only nets without
-# wires), then the detailed route around the others
-set_routing_layers -signal M4-M7 -clock $clock_layers
+# wires), then the detailed route around the others. The router routes
+# signals from the lower of the two minimum layers that it is given, so the
+# clock's range is narrowed as well (no clock net is routed here).
+set_routing_layers -signal M6-M7 -clock M6-M7
 global_route -congestion_iterations 50 -congestion_report_file $reports/wires_congestion.rpt -verbose
 foreach net $unrouted { puts "WIRES: [$net getName] guides [guide_lengths $net]" }
 set_routing_layers -signal $signal_layers -clock $clock_layers
