@@ -317,3 +317,80 @@ files the run used.
      - 0 (routing), DRC pass
      - 
      - top_r3.rst
+   * - slice_r8
+     - lb_slice
+     - 0a44f27
+     - threshold swaps (121) and one net routed again on the ECO's routed slice (final stage)
+     - +3.4 (stage's session)
+     - 0.0
+     - +3.5 (stage's session)
+     - 0
+     - 0 (router)
+     - 
+     - slice_r8.rst
+   * - signoff_r8
+     - lb_slice
+     - 0a44f27
+     - whole sign-off run: SIGNOFF PASS
+     - +5.2
+     - 0.0
+     - +2.4
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - slice_r8.rst
+   * - top_r4 (wires)
+     - comacchio_lb
+     - 0a44f27
+     - 18 slow nets on M6 and M7, shift-mode hold repair (7 buffers), 32 nets routed again
+     - 
+     - 
+     - +10.4 (shift, stage's estimate)
+     - 0
+     - 0 (router)
+     - 
+     - top_r4.rst
+   * - top_r4 (repeat)
+     - comacchio_lb
+     - 0a44f27
+     - 2 channel repeaters, 4 nets routed again (final stage)
+     - +2.0
+     - 0.0
+     - +2.5
+     - 0
+     - 0 (router)
+     - 
+     - top_r4.rst
+   * - top_r4_check
+     - comacchio_lb
+     - 0a44f27
+     - sign-off's slack and electrical checks alone
+     - +1.96
+     - 0.0
+     - +4.65
+     - 
+     - 
+     - 
+     - top_r4.rst
+   * - signoff_top_r4
+     - comacchio_lb
+     - 0a44f27
+     - whole sign-off run: SIGNOFF PASS
+     - +2.0
+     - 0.0
+     - +4.7 (FF, both modes)
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - top_r4.rst
+   * - flat_r4
+     - assembly
+     - 0a44f27
+     - flat timing, SS and FF, both modes
+     - +2.0
+     - 0.0
+     - −10.1 (func and shift, FF), +28.4 (shift, SS)
+     - 
+     - 
+     - 
+     - top_r4.rst

@@ -1,19 +1,19 @@
 name,figure,value
 comacchio_lb,bench_latency_cycles,11
 comacchio_lb,bench_throughput_mpps,1190.48
-comacchio_lb,cell_area_um2,2937.91
+comacchio_lb,cell_area_um2,2938.72
 comacchio_lb,core_area_um2,121390
 comacchio_lb,die_area_um2,124851
 comacchio_lb,excepted_endpoints,1007
 comacchio_lb,exceptions,18
-comacchio_lb,hold_slack_ns,-0.020547
+comacchio_lb,hold_slack_ns,0.004653
 comacchio_lb,max_delays_ns,4.055
 comacchio_lb,period_ns,0.84
 comacchio_lb,power_mw,139.278
-comacchio_lb,setup_slack_ns,-0.008982
+comacchio_lb,setup_slack_ns,0.001955
 comacchio_lb,synth_cells,12685
 comacchio_lb,timed_endpoints,15890
-comacchio_lb,wire_length_um,304089
+comacchio_lb,wire_length_um,304136
 lb_slice,bench_latency_cycles,11
 lb_slice,bench_throughput_mpps,1190.48
 lb_slice,cell_area_um2,4524.32
@@ -21,10 +21,10 @@ lb_slice,core_area_um2,18517.8
 lb_slice,die_area_um2,19712.2
 lb_slice,excepted_endpoints,0
 lb_slice,exceptions,2
-lb_slice,hold_slack_ns,-0.001007
+lb_slice,hold_slack_ns,0.002384
 lb_slice,period_ns,0.84
-lb_slice,power_mw,28.3813
-lb_slice,setup_slack_ns,-0.01147
+lb_slice,power_mw,28.3826
+lb_slice,setup_slack_ns,0.005172
 lb_slice,synth_cells,23957
 lb_slice,timed_endpoints,21444
-lb_slice,wire_length_um,328771
+lb_slice,wire_length_um,328784

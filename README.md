@@ -12,28 +12,25 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r3`, commit fe65abd) with its
+The routed top (209.5 x 595.9 um, run `top_r4`, commit 0a44f27) with its
 four slices in one column, the header and map path in the west strip and the
 return merge in the east strip; and the routed slice
-(140.4 um square, runs `route_r5` and `eco_r1`, commit 8070957) with its four
-table SRAMs along the north edge.
+(140.4 um square, runs `route_r5`, `eco_r1` and `slice_r8`, commit 0a44f27)
+with its four table SRAMs along the north edge.
 
-**Status.** Not signed off. The RTL was frozen at commit 8070957 and changed
+**Status.** Both levels are signed off: `signoff run` gives SIGNOFF PASS for
+the slice (27 checks, `signoff_r8`) and for the top (29 checks, among them
+`levels` on the slice's report, `signoff_top_r4`), commit 0a44f27, with
+`signoff/pending` empty. The RTL was frozen at commit 8070957 and changed
 once since, with its reason (`doc/spec.rst`, RTL freeze). Both levels are
-routed to GDS with designed clock trees. The slice's full sign-off run passes
-26 checks (`signoff_r7`), among them DRC, LVS, routing, equivalence, crossings, gate-level
-simulation, coverage, mutants and IR drop, and stands open on slack (−11.5 ps
-setup on input paths, −1.0 ps hold on one scan path) and on the slew of three
-pins. The top, rebuilt from synthesis on the slice's final views (`top_r2`)
-and taken through two ECO rounds and a slow-wire stage on its routed
-database (`top_r3`), passes every check of its full sign-off run but two
-(`signoff_top_r3`): slack (−9.0 ps setup on two endpoints of the core reset,
-−20.5 ps hold in shift mode on the AHB reset input) and the slew of 16 pins;
-two project checks of that run failed on stale records (the slice's report
-and `runs/signoff.csv`), and after those were renewed `levels` stands open
-on the slice's open items and `record` passes.
-Clock skew, port register skew and clock pin slew now pass. The open items
-are in `signoff/pending` and at the end of this file.
+routed to GDS with designed clock trees. The last misses closed on the
+routed databases: the slice by threshold swaps and one net routed again
+(`runs/slice_r8.rst`), the top by its slow nets on M6 and M7, hold repair in
+shift mode and two repeaters at the channels' mouths (`runs/top_r4.rst`).
+The project's own flat timing of the assembly does not close: hold at FF
+misses by up to 10.1 ps on five paths from the slices' outputs into the
+top's return registers, which the sign-off times through the slices'
+timing views (open items, at the end of this file).
 
 ## Targets and results
 
@@ -52,21 +49,23 @@ SRAM's typical-only model and are estimates.
 | top cells | about 16,000 | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
 | top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um, map SRAMs 1.152 um apart | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 12.0% of final cells; top 4.3% of final cells | `check-physical`, bb8271e (slice), fe65abd (top) |
-| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, bb8271e (slice), fe65abd (top) |
+| SLVT share | at most 35% | slice 12.0% of final cells; top 4.3% of final cells | `check-physical`, 0a44f27 |
+| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, 0a44f27 |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
-| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r3`, fe65abd |
-| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r7`, 8070957 |
-| top routing | no violation | 0 router violations; routing, LVS and DRC pass in the whole sign-off run | `signoff_top_r3`, fe65abd |
-| slice setup, routed | met | −11.5 ps, 32 endpoints (sign-off) | `signoff_r7`, 8070957 |
-| slice hold, routed | met | −1.0 ps, 1 endpoint (sign-off) | `signoff_r7`, 8070957 |
-| top setup and hold, routed | met | setup −9.0 ps at SS (2 endpoints, core reset to the counters); hold met in `func` (+5.5 ps at FF), −20.5 ps in `shift` on `hresetn` (sign-off) | `signoff_top_r3`, fe65abd |
-| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 33.1 ps (SS), 14.9 ps (TT), 18.8 ps (FF); clock pin slew 55.5 ps at TT | `signoff_top_r3`, fe65abd |
-| flat timing | closes at both corners in every mode | does not close: `func` setup −7.6 ps (core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top), `shift` hold −21.3 ps at SS (`hresetn`); every slice port path within its budgets | `flat_r3`, fe65abd |
-| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r6`, `signoff_top_r3` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r6`, `signoff_top_r3` |
+| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r4`, 0a44f27 |
+| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r8`, 0a44f27 |
+| top routing | no violation | 0 router violations; routing, LVS and DRC pass | `signoff_top_r4`, 0a44f27 |
+| slice setup, routed | met | +5.2 ps at SS (sign-off) | `signoff_r8`, 0a44f27 |
+| slice hold, routed | met | +2.4 ps at FF, both modes (sign-off) | `signoff_r8`, 0a44f27 |
+| slice slew, routed | at most 320 ps | worst 306.7 ps (FF) | `signoff_r8`, 0a44f27 |
+| top setup and hold, routed | met | setup +2.0 ps at SS; hold +4.7 ps at FF in both modes (sign-off, slices through their views) | `signoff_top_r4`, 0a44f27 |
+| top slew, routed | at most 320 ps | worst 305.2 ps (SS) | `signoff_top_r4`, 0a44f27 |
+| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 28.0 ps (SS), 14.8 ps (TT), 23.5 ps (FF); clock pin slew 55.4 ps at TT | `signoff_top_r4`, 0a44f27 |
+| flat timing | closes at both corners in every mode | does not close: setup +2.0 ps at SS; hold −10.1 ps at FF in both modes on five paths from slice outputs into `u_return` (`u_slice1/rsp_valid` the worst), +28.4 ps at SS in `shift`; every slice port path within its budgets | `flat_r4`, 0a44f27 |
+| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r4` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r8`, `signoff_top_r4` |
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, electrical); top: 26 checks pass, slack and electrical open; `levels` failed on the slice's stale report and, run again after `signoff_r7`, stands open on the slice's open items; `record` failed on stale figures and passed once they were recorded | `signoff_r7`, `signoff_top_r3`, fe65abd |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: slice 27 checks, top 29 checks (`levels` on the slice's PASS); figures recorded in `runs/signoff.csv` by the same runs (`--record`) | `signoff_r8`, `signoff_top_r4`, 0a44f27 |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
@@ -83,8 +82,8 @@ at both levels. It takes about 30 minutes.
 
 | target | result |
 |---|---|
-| `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO stage, and its LEF and Liberty views |
-| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database and the slow-wire stage |
+| `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO and threshold-swap stages, and its LEF and Liberty views |
+| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage and the channel repeaters |
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
@@ -118,28 +117,22 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 ## Open items
 
-- The slice (`signoff/pending`): setup −11.5 ps on 32 input paths into port
-  registers that the tree clocks up to 59 ps early, hold −1.0 ps on one scan
-  path, three pins at up to 348 ps of slew.
-- The top (`signoff/pending`, run `top_r3`): setup −9.0 ps on two
-  endpoints of the core reset, whose wires cross the die twice through the
-  channels between the slices, which have no rows for repeaters; hold
-  −20.5 ps in shift mode only, on the AHB reset input `hresetn` into its
-  synchronizer, which the ECO's hold repair (run in the functional mode)
-  does not see; 16 pins over the slew limit, worst 463 ps, at the far ends
-  of long nets. The ECO reroutes the whole top in each round, and each
-  reroute puts some nets that repair has just made on M2 and M3, since with
-  estimated wires they carry no timing weight in the resistance-aware global
-  route; the slow-wire stage mends those afterwards, 18 nets in this run.
-  Routing only the changed nets inside an ECO round stopped in the detailed
-  router's connectivity check, most likely because the extraction in the
-  same session drops the router's patches. The slow-wire stage extracts in
-  a session of its own and routes its nets around the others cleanly, so
-  the ECO rounds could do the same (`runs/top_r3.rst`).
-- Flat timing does not close (`runs/top_r3.rst`, flat_r3): setup −7.6 ps
-  (the core reset), hold −5.1 ps at FF (`u_slice1/rsp_valid` into the top's
-  return registers) and −21.3 ps at SS in shift mode (the AHB reset input).
-  Every slice port path now meets its budgets.
+- Flat timing of the assembly (`flat_r4`, `runs/top_r4.rst`) misses hold at
+  FF by up to 10.1 ps on five paths from the slices' outputs into the top's
+  return registers (`u_slice1/rsp_valid` into `u_return.return_blade_q[3]`
+  the worst), in both modes. Sign-off times the top with the slices as their
+  timing views, and there the same path has 31.4 ps of hold: the view's
+  clock-to-output arc is the slice's latest path (231.4 ps at FF from the
+  slice's clock pin, against 206.3 ps flat), and the return register's
+  clock reads 10 ps later flat. A view written from the slice's earliest
+  paths, or a hold repair at the top that times the slices' arcs early, is
+  the next step.
+- The slice's and the top's ECO stages (`flow/scripts/eco.tcl`,
+  `flow/comacchio_lb/eco.tcl`) read the constraints before the extracted
+  wires, so their input and output budgets hang from another register than
+  sign-off's (`at_mean_arrival`), which moved the slice's worst setup by
+  5.7 ps (`runs/slice_r8.rst`). The stages added in this round read the
+  wires first.
 - Detailed routing of the top took 29 iterations and 105 minutes to reach
   zero violations in `top_r2`, against 49 minutes for `top_r1`: 4,121 hold
   buffers from the tree stage crowd the west strip beside the header pins. A
@@ -156,13 +149,14 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 - The slice's stage stamps predate an edit of the shared tree stage
   (5822c73) that removed code no level reaches, and one of the final stage
   (fe65abd) that names its input database, so a rebuild reruns the slice
-  from its tree stage; the rebuilt top ran with the slice's stages held
-  (`-o abstract-lb_slice`). Its second ECO round and slow-wire stage ran
-  with the earlier rounds held too (`-o eco1-comacchio_lb`, `-o
-  eco-comacchio_lb`); the committed scripts differ from the ones that ran
-  in comments, in a rule that takes the same decision there, and in shared
-  procedures moved to `flow/comacchio_lb/eco_procs.tcl` afterwards
-  (`runs/top_r3.rst`).
+  from its tree stage; the top ran with the slice's stages held (`-o
+  abstract-lb_slice`), and the slice's threshold-swap stage with its ECO
+  stage held (`-o eco-lb_slice`). The top's slow-wire and repeater stages
+  ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
+  eco-comacchio_lb`), whose stamps predate comment and refactoring edits
+  of their scripts (`runs/top_r3.rst`). The top's stages ran on the slice
+  views of `eco_r1`; the sign-off read those of `slice_r8`, which differ in
+  timing only.
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
 - The locked limits give `cells = 48000` for the slice and `32000` for the
