@@ -220,12 +220,24 @@ repeat-comacchio_lb: wires-comacchio_lb
 	  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=6_wires_unfilled.odb ECO_SPEF=6_repeat_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
 	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_repeat.tcl'
 
+# Hold on the paths from the slices' outputs, with the slices' arcs timed
+# early as flat timing reads them (flow/comacchio_lb/eco_hold.tcl)
+hold-comacchio_lb: repeat-comacchio_lb
+	@$(STAGE) --name hold-comacchio_lb \
+	  --stamp $(BUILD)/comacchio_lb/stamps/hold --log $(BUILD)/comacchio_lb/logs/hold.log \
+	  --inputs $(BUILD)/comacchio_lb/6_repeat_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
+	    flow/comacchio_lb/eco_hold.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+	  --outputs $(BUILD)/comacchio_lb/6_hold.odb \
+	  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=6_repeat_unfilled.odb ECO_SPEF=6_hold_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
+	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_hold.tcl'
+
 # The slice's last routed database comes from the threshold swaps, the
-# top's from the channel repeaters.
+# top's from the hold stage on the slices' outputs.
 FINAL_INPUT_lb_slice      := 6_vt.odb
-FINAL_INPUT_comacchio_lb  := 6_repeat.odb
+FINAL_INPUT_comacchio_lb  := 6_hold.odb
 final-lb_slice: vt-lb_slice
-final-comacchio_lb: repeat-comacchio_lb
+final-comacchio_lb: hold-comacchio_lb
 
 final-%:
 	@$(STAGE) --name final-$* \
