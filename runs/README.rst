@@ -394,3 +394,47 @@ files the run used.
      - 
      - 
      - top_r4.rst
+   * - top_r5 (hold)
+     - comacchio_lb
+     - 8f44022
+     - 13 hold buffers on the slices' output paths, 26 nets routed again (final stage)
+     - +2.0
+     - 0.0
+     - +2.5 (final stage's report)
+     - 0
+     - 0 (router)
+     - 
+     - top_r5.rst
+   * - top_r5_check
+     - comacchio_lb
+     - 8f44022
+     - sign-off's slack and electrical checks alone
+     - +1.96
+     - 0.0
+     - +4.65
+     - 
+     - 
+     - 
+     - top_r5.rst
+   * - flat_r5
+     - assembly
+     - 8f44022
+     - flat timing, SS and FF, both modes: every session passes
+     - +2.0
+     - 0.0
+     - +0.3 (func, FF), +1.2 (shift, FF)
+     - 
+     - 
+     - 
+     - top_r5.rst
+   * - signoff_top_r5
+     - comacchio_lb
+     - 8f44022
+     - whole sign-off run: SIGNOFF PASS
+     - +2.0
+     - 0.0
+     - +4.7 (FF, both modes)
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - top_r5.rst

@@ -12,25 +12,25 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r4`, commit 0a44f27) with its
+The routed top (209.5 x 595.9 um, run `top_r5`, commit 8f44022) with its
 four slices in one column, the header and map path in the west strip and the
 return merge in the east strip; and the routed slice
 (140.4 um square, runs `route_r5`, `eco_r1` and `slice_r8`, commit 0a44f27)
 with its four table SRAMs along the north edge.
 
 **Status.** Both levels are signed off: `signoff run` gives SIGNOFF PASS for
-the slice (27 checks, `signoff_r8`) and for the top (29 checks, among them
-`levels` on the slice's report, `signoff_top_r4`), commit 0a44f27, with
-`signoff/pending` empty. The RTL was frozen at commit 8070957 and changed
-once since, with its reason (`doc/spec.rst`, RTL freeze). Both levels are
-routed to GDS with designed clock trees. The last misses closed on the
-routed databases: the slice by threshold swaps and one net routed again
-(`runs/slice_r8.rst`), the top by its slow nets on M6 and M7, hold repair in
-shift mode and two repeaters at the channels' mouths (`runs/top_r4.rst`).
-The project's own flat timing of the assembly does not close: hold at FF
-misses by up to 10.1 ps on five paths from the slices' outputs into the
-top's return registers, which the sign-off times through the slices'
-timing views (open items, at the end of this file).
+the slice (27 checks, `signoff_r8`, commit 0a44f27) and for the top
+(29 checks, among them `levels` on the slice's report, `signoff_top_r5`,
+commit 8f44022), with `signoff/pending` empty, and the project's flat timing of
+the assembly closes in both modes at both corners (`flat_r5`). The RTL was
+frozen at commit 8070957 and changed once since, with its reason
+(`doc/spec.rst`, RTL freeze). Both levels are routed to GDS with designed
+clock trees. The last misses closed on the routed databases: the slice by
+threshold swaps and one net routed again (`runs/slice_r8.rst`), the top by
+its slow nets on M6 and M7, hold repair in shift mode and two repeaters at
+the channels' mouths (`runs/top_r4.rst`), and by hold buffers on the paths
+from the slices' outputs, which the slices' timing views had hidden from the
+top's timing and flat timing showed (`runs/top_r5.rst`).
 
 ## Targets and results
 
@@ -52,20 +52,20 @@ SRAM's typical-only model and are estimates.
 | SLVT share | at most 35% | slice 12.0% of final cells; top 4.3% of final cells | `check-physical`, 0a44f27 |
 | scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, 0a44f27 |
 | slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
-| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r4`, 0a44f27 |
+| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r5`, 8f44022 |
 | slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r8`, 0a44f27 |
-| top routing | no violation | 0 router violations; routing, LVS and DRC pass | `signoff_top_r4`, 0a44f27 |
+| top routing | no violation | 0 router violations; routing, LVS and DRC pass | `signoff_top_r5`, 8f44022 |
 | slice setup, routed | met | +5.2 ps at SS (sign-off) | `signoff_r8`, 0a44f27 |
 | slice hold, routed | met | +2.4 ps at FF, both modes (sign-off) | `signoff_r8`, 0a44f27 |
 | slice slew, routed | at most 320 ps | worst 306.7 ps (FF) | `signoff_r8`, 0a44f27 |
-| top setup and hold, routed | met | setup +2.0 ps at SS; hold +4.7 ps at FF in both modes (sign-off, slices through their views) | `signoff_top_r4`, 0a44f27 |
-| top slew, routed | at most 320 ps | worst 305.2 ps (SS) | `signoff_top_r4`, 0a44f27 |
-| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 28.0 ps (SS), 14.8 ps (TT), 23.5 ps (FF); clock pin slew 55.4 ps at TT | `signoff_top_r4`, 0a44f27 |
-| flat timing | closes at both corners in every mode | does not close: setup +2.0 ps at SS; hold −10.1 ps at FF in both modes on five paths from slice outputs into `u_return` (`u_slice1/rsp_valid` the worst), +28.4 ps at SS in `shift`; every slice port path within its budgets | `flat_r4`, 0a44f27 |
-| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r4` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r8`, `signoff_top_r4` |
+| top setup and hold, routed | met | setup +2.0 ps at SS; hold +4.7 ps at FF in both modes (sign-off, slices through their views) | `signoff_top_r5`, 8f44022 |
+| top slew, routed | at most 320 ps | worst 305.2 ps (SS) | `signoff_top_r5`, 8f44022 |
+| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 28.0 ps (SS), 14.8 ps (TT), 23.5 ps (FF); clock pin slew 55.4 ps at TT | `signoff_top_r5`, 8f44022 |
+| flat timing | closes at both corners in every mode | closes: `func` setup +2.0 ps at SS, hold +0.3 ps at FF; `shift` hold +1.2 ps at FF and +28.4 ps at SS; every slice port path within its budgets (was hold −10.1 ps at FF on slice outputs in `flat_r4`) | `flat_r5`, 8f44022 |
+| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r5` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r8`, `signoff_top_r5` |
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: slice 27 checks, top 29 checks (`levels` on the slice's PASS); figures recorded in `runs/signoff.csv` by the same runs (`--record`) | `signoff_r8`, `signoff_top_r4`, 0a44f27 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: slice 27 checks, top 29 checks (`levels` on the slice's PASS); figures recorded in `runs/signoff.csv` by the same runs (`--record`) | `signoff_r8` (0a44f27), `signoff_top_r5` (8f44022) |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
@@ -83,7 +83,7 @@ at both levels. It takes about 30 minutes.
 | target | result |
 |---|---|
 | `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO and threshold-swap stages, and its LEF and Liberty views |
-| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage and the channel repeaters |
+| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage, the channel repeaters and hold on the slices' outputs |
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
@@ -117,16 +117,14 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 ## Open items
 
-- Flat timing of the assembly (`flat_r4`, `runs/top_r4.rst`) misses hold at
-  FF by up to 10.1 ps on five paths from the slices' outputs into the top's
-  return registers (`u_slice1/rsp_valid` into `u_return.return_blade_q[3]`
-  the worst), in both modes. Sign-off times the top with the slices as their
-  timing views, and there the same path has 31.4 ps of hold: the view's
-  clock-to-output arc is the slice's latest path (231.4 ps at FF from the
-  slice's clock pin, against 206.3 ps flat), and the return register's
-  clock reads 10 ps later flat. A view written from the slice's earliest
-  paths, or a hold repair at the top that times the slices' arcs early, is
-  the next step.
+- The slices' timing views carry one delay per arc, near the slice's latest
+  path, so the top's own timing and sign-off's, which read them, see data
+  from a slice late and can pass hold on its outputs that flat timing
+  misses: 10.1 ps on five paths in `flat_r4`. The top's hold stage now times
+  the slices' arcs early (0.80) in its own session and repaired those paths;
+  flat timing is the check that shows such misses (`runs/top_r5.rst`).
+  Views written from the slice's earliest paths would serve the top's hold
+  directly.
 - The slice's and the top's ECO stages (`flow/scripts/eco.tcl`,
   `flow/comacchio_lb/eco.tcl`) read the constraints before the extracted
   wires, so their input and output budgets hang from another register than
@@ -151,12 +149,12 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   (fe65abd) that names its input database, so a rebuild reruns the slice
   from its tree stage; the top ran with the slice's stages held (`-o
   abstract-lb_slice`), and the slice's threshold-swap stage with its ECO
-  stage held (`-o eco-lb_slice`). The top's slow-wire and repeater stages
-  ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
+  stage held (`-o eco-lb_slice`). The top's slow-wire, repeater and hold
+  stages ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
   eco-comacchio_lb`), whose stamps predate comment and refactoring edits
-  of their scripts (`runs/top_r3.rst`). The top's stages ran on the slice
-  views of `eco_r1`; the sign-off read those of `slice_r8`, which differ in
-  timing only.
+  of their scripts (`runs/top_r3.rst`). The top's slow-wire and repeater stages
+  ran on the slice views of `eco_r1`, its hold stage and the sign-off on
+  those of `slice_r8`, which differ in timing only.
 - `make signoff` has not been run end to end from a clean checkout; its
   pieces ran one by one as recorded in `runs/`.
 - The locked limits give `cells = 48000` for the slice and `32000` for the
