@@ -208,29 +208,27 @@ vt-lb_slice: eco-lb_slice
 	  -- bash -c '$(call stage_env,lb_slice) ECO_INPUT=6_eco_unfilled.odb ECO_SPEF=6_vt_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
 	    $(call stage_env,lb_slice) $(OPENROAD) flow/lb_slice/eco_vt.tcl'
 
+# Stages that extract the routed top in a session of their own
+# (flow/scripts/eco_spef.tcl) and then edit and route it in a second
+# extracted_stage,NAME,INPUT DATABASE,SCRIPT,OUTPUT DATABASE
+extracted_stage = @$(STAGE) --name $(1)-comacchio_lb \
+  --stamp $(BUILD)/comacchio_lb/stamps/$(1) --log $(BUILD)/comacchio_lb/logs/$(1).log \
+  --inputs $(BUILD)/comacchio_lb/$(2) $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
+    flow/comacchio_lb/$(3) flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+  --outputs $(BUILD)/comacchio_lb/$(4) \
+  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=$(2) ECO_SPEF=6_$(1)_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
+    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/$(3)'
+
 # Repeaters at the channels' mouths for the nets between the top's two
 # columns that still break the slew limit (flow/comacchio_lb/eco_repeat.tcl)
 repeat-comacchio_lb: wires-comacchio_lb
-	@$(STAGE) --name repeat-comacchio_lb \
-	  --stamp $(BUILD)/comacchio_lb/stamps/repeat --log $(BUILD)/comacchio_lb/logs/repeat.log \
-	  --inputs $(BUILD)/comacchio_lb/6_wires_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
-	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
-	    flow/comacchio_lb/eco_repeat.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
-	  --outputs $(BUILD)/comacchio_lb/6_repeat.odb \
-	  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=6_wires_unfilled.odb ECO_SPEF=6_repeat_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
-	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_repeat.tcl'
+	$(call extracted_stage,repeat,6_wires_unfilled.odb,eco_repeat.tcl,6_repeat.odb)
 
 # Hold on the paths from the slices' outputs, with the slices' arcs timed
 # early as flat timing reads them (flow/comacchio_lb/eco_hold.tcl)
 hold-comacchio_lb: repeat-comacchio_lb
-	@$(STAGE) --name hold-comacchio_lb \
-	  --stamp $(BUILD)/comacchio_lb/stamps/hold --log $(BUILD)/comacchio_lb/logs/hold.log \
-	  --inputs $(BUILD)/comacchio_lb/6_repeat_unfilled.odb $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
-	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
-	    flow/comacchio_lb/eco_hold.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
-	  --outputs $(BUILD)/comacchio_lb/6_hold.odb \
-	  -- bash -c '$(call stage_env,comacchio_lb) ECO_INPUT=6_repeat_unfilled.odb ECO_SPEF=6_hold_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
-	    $(call stage_env,comacchio_lb) $(OPENROAD) flow/comacchio_lb/eco_hold.tcl'
+	$(call extracted_stage,hold,6_repeat_unfilled.odb,eco_hold.tcl,6_hold.odb)
 
 # The slice's last routed database comes from the threshold swaps, the
 # top's from the hold stage on the slices' outputs.

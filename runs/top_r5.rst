@@ -72,3 +72,24 @@ Results
   the run (``--record``).
 - ``check-scan-comacchio_lb``: 21 chains shift clean;
   ``check-physical-comacchio_lb``: passes, SLVT share 4.3%.
+
+Scripts tidied after the runs
+-----------------------------
+
+After ``signoff_top_r5``, the steps that the slow-wire, repeater and hold
+stages each wrote out (locking every cell, legalizing the new ones and
+restoring the others' status; finding the nets without wires; routing them
+globally on given layers and in detail around the rest) moved into
+``flow/comacchio_lb/eco_procs.tcl`` (``lock_placement``,
+``place_new_cells``, ``nets_without_wires``, ``route_around``), and the
+repeater and hold stages' Makefile rules into one call
+(``extracted_stage``). The three stages' stamps therefore predate the
+committed scripts, and a rebuild runs them again. The hold stage alone was
+run again on the same input in a scratch folder with the new scripts, at
+the same thread count: see the result below. The slow-wire and repeater
+stages were not run again.
+
+Result of that run: the same 13 hold buffers at the same places, detailed
+routing 43 and 0 violations as before, and the written database
+(``6_hold_unfilled.odb``) gives a DEF identical to the signed-off stage's,
+apart from its header.

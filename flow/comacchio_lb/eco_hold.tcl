@@ -20,7 +20,6 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
-set reports $::env(RESULT_DIR)/reports
 
 # Estimated wires for nets made here, extracted ones for the rest, then the
 # constraints after the wires, as the sign-off reads them
@@ -39,11 +38,7 @@ puts "HOLD: before, slices' arcs early at 0.80"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
-}
+set statuses [lock_placement]
 # A margin of 2 ps takes only the paths that the derate moves: without it
 # the design's worst hold is +2.5 ps (into u_slice0/req_key[28], whose setup
 # has 2 ps to spare), and a trial at 5 ps put buffers there too and left
@@ -52,36 +47,17 @@ repair_timing -hold -hold_margin 2
 puts "HOLD: after repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} { lappend added $inst }
-}
-if {[llength $added]} { detailed_placement }
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
-}
-check_placement
+set added [place_new_cells $statuses]
 
 # The new buffers' nets, and any net whose wires the repair destroyed
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net }
-}
+set unrouted [nets_without_wires]
 foreach inst $added {
   set box [$inst getBBox]
   puts "HOLD: [$inst getName] [[$inst getMaster] getName] at ([format %.1f [expr {[$box xMin] / 1000.0}]], [format %.1f [expr {[$box yMin] / 1000.0}]])"
 }
 puts "HOLD: [llength $added] hold buffers, [llength $unrouted] nets to route"
 if {[llength $unrouted] > 4 * [llength $added] + 10} { error "more nets without wires than the new buffers explain" }
-if {[llength $unrouted]} {
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -congestion_iterations 50 -congestion_report_file $reports/hold_congestion.rpt -verbose
-  detailed_route -output_drc $reports/hold_drc.rpt -droute_end_iter 64 -verbose 1
-  foreach net $unrouted {
-    if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire after detailed routing" }
-  }
-}
+if {[llength $unrouted]} { route_around $unrouted hold $signal_layers $clock_layers }
 write_db $::env(RESULT_DIR)/6_hold_unfilled.odb
 
 # FILL

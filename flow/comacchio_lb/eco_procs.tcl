@@ -1,5 +1,5 @@
 # Procedures shared by the top's ECO stages (eco.tcl, eco_wires_nets.tcl,
-# eco_wires.tcl). The shared stages' scripts (flow/scripts/detail_route.tcl,
+# eco_wires.tcl, eco_repeat.tcl, eco_hold.tcl). The shared stages' scripts (flow/scripts/detail_route.tcl,
 # flow/scripts/eco.tcl) keep their own copy of the fill step, since an edit
 # there would make both levels route again.
 
@@ -48,4 +48,60 @@ proc fill_and_connect {} {
   filler_placement $fill_cells
   global_connect
   check_placement
+}
+
+# Every cell locked where it stands, so that a legalization moves only the
+# cells made after this; returns each cell's placement status
+proc lock_placement {} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+  }
+  return $statuses
+}
+
+proc restore_placement {statuses} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
+  }
+}
+
+# The cells made since lock_placement legalized around the others, and the
+# others' statuses back; returns the new cells
+proc place_new_cells {statuses} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $statuses [$inst getName]]} { lappend added $inst }
+  }
+  if {[llength $added]} { detailed_placement }
+  restore_placement $statuses
+  check_placement
+  return $added
+}
+
+# Signal nets between two or more pins that have no wires
+proc nets_without_wires {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend nets $net }
+  }
+  return $nets
+}
+
+# The given nets, which have no wires, routed globally on the given signal
+# and clock layers (the router takes only nets without wires, and routes
+# signals from the lower of the two minimum layers), then in detail around
+# the wires of every other net; stage names the reports and log lines
+proc route_around {nets stage signal clock} {
+  set reports $::env(RESULT_DIR)/reports
+  set_routing_layers -signal $signal -clock $clock
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt -verbose
+  foreach net $nets { puts "[string toupper $stage]: [$net getName] guides [guide_lengths $net]" }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire after detailed routing" }
+  }
 }

@@ -23,7 +23,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reports $::env(RESULT_DIR)/reports
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 
 # The slices' outline: columns west and east of it, channels between them
@@ -74,11 +73,7 @@ foreach line [split $text "\n"] {
 }
 
 # Repeaters
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
-}
+set statuses [lock_placement]
 set changed {}
 set count 0
 dict for {name net} $nets {
@@ -127,52 +122,23 @@ dict for {name net} $nets {
   dict set changed $net_name 1
 }
 puts "REPEAT: $count repeaters"
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
-}
 if {$count} {
-  foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
+  foreach inst [place_new_cells $statuses] {
+    set box [$inst getBBox]
+    puts "REPEAT: [$inst getName] [[$inst getMaster] getName] placed at ([format %.1f [expr {[$box xMin] / double($dbu)}]], [format %.1f [expr {[$box yMin] / double($dbu)}]])"
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
-  }
-  check_placement
-  foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-      set box [$inst getBBox]
-      puts "REPEAT: [$inst getName] [[$inst getMaster] getName] placed at ([format %.1f [expr {[$box xMin] / double($dbu)}]], [format %.1f [expr {[$box yMin] / double($dbu)}]])"
-    }
-  }
-
-  # Route the changed nets again, around the others
-  set unrouted {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set changed [$net getName] 1
-    }
-  }
+  # The changed nets routed again on M6 and M7, around the others (the
+  # clock's range narrowed as well; no clock net is routed here)
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no net $name in the database" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend unrouted $net
   }
-  puts "REPEAT: nets to route again: [dict keys $changed]"
-  # The router routes signals from the lower of the two minimum layers, so
-  # the clock's range is narrowed as well (no clock net is routed here)
-  set_routing_layers -signal M6-M7 -clock M6-M7
-  global_route -congestion_iterations 50 -congestion_report_file $reports/repeat_congestion.rpt -verbose
-  foreach net $unrouted { puts "REPEAT: [$net getName] guides [guide_lengths $net]" }
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route -output_drc $reports/repeat_drc.rpt -droute_end_iter 64 -verbose 1
-  foreach net $unrouted {
-    if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire after detailed routing" }
-  }
+  set unrouted [nets_without_wires]
+  puts "REPEAT: nets to route again: [lmap net $unrouted {$net getName}]"
+  route_around $unrouted repeat M6-M7 M6-M7
+} else {
+  restore_placement $statuses
 }
 write_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
 

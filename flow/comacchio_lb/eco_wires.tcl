@@ -1,100 +1,12906 @@
-# SLOW WIRES AND SHIFT-MODE HOLD OF THE ROUTED TOP
-# After the ECO rounds, a few long nets run slow: the core reset and the
-# counters' event nets cross the die twice, from the reset synchronizer and
-# the counters in the west column to the slices' event pins on their east
-# edge and back, through the 10 um channels between the slices, where no
-# cell can stand. In top_r3 those crossings ran on M4 (146 and 167 um, up to
-# 167.5 ps of wire at SS). M6 and M7 have about 0.6 times the resistance of
-# M4 and M5 in the platform's wire model.
-# This stage unroutes the nets that drive a pin over the slew limit, and
-# those with more than 50 ps of wire on a path that misses setup (found by
-# eco_wires_nets.tcl in a session of its own, which also writes the SPEF
-# read here), and routes them again globally on M6 and M7 only, and in
-# detail around the wires of every other net, which stay as they are.
-# In the same session, hold is repaired in shift mode, which the ECO rounds
-# (functional mode) do not see: every existing cell locked, the new hold
-# buffers legalized, and their nets routed with the slow ones.
-source $::env(FLOW_DIR)/scripts/libraries.tcl
-source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
-read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
-source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
-set block [ord::get_db_block]
-set reports $::env(RESULT_DIR)/reports
-set slow {}
-set in [open $reports/wires_nets.txt]
-foreach line [split [string trim [read $in]] "\n"] { dict set slow {*}$line }
-close $in
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
 
-# SHIFT-MODE HOLD
-# The shift-mode constraints on the extracted wires of eco_wires_nets.tcl;
-# new nets get estimated wires. No extraction in this session: it would
-# drop the router's patches from the wires (see eco_wires_nets.tcl).
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef $::env(RESULT_DIR)/6_wires_before.spef
-puts "WIRES: shift-mode hold before repair"
-report_worst_slack -min -digits 1
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { $inst setPlacementStatus LOCKED }
-}
-repair_timing -hold -hold_margin 10
-puts "WIRES: shift-mode hold after repair"
-report_worst_slack -min -digits 1
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} { lappend added $inst }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]]} { $inst setPlacementStatus [dict get $existing [$inst getName]] }
-}
-check_placement
-set hold_nets {}
-foreach inst $added {
-  puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]"
-  foreach it [$inst getITerms] {
-    set net [$it getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set hold_nets [$net getName] 1
-  }
-}
-puts "WIRES: [llength $added] hold buffers on [dict size $hold_nets] nets"
-foreach name [dict keys $hold_nets] {
-  if {![dict exists $slow $name]} { dict set slow $name hold }
-}
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
 
-# SLOW WIRES
-set unrouted {}
-dict for {name why} $slow {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  if {[$net getWire] eq "NULL" && $why ne "hold"} continue
-  puts "WIRES: $name ($why)"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend unrouted $net
-}
-puts "WIRES: [llength $unrouted] nets to route again on M6 and M7"
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
 
-# Global route of those nets alone (the router takes only nets without
-# wires), then the detailed route around the others. The router routes
-# signals from the lower of the two minimum layers that it is given, so the
-# clock's range is narrowed as well (no clock net is routed here).
-set_routing_layers -signal M6-M7 -clock M6-M7
-global_route -congestion_iterations 50 -congestion_report_file $reports/wires_congestion.rpt -verbose
-foreach net $unrouted { puts "WIRES: [$net getName] guides [guide_lengths $net]" }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $reports/wires_drc.rpt -droute_end_iter 64 -verbose 1
-foreach net $unrouted {
-  if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire after detailed routing" }
-}
-write_db $::env(RESULT_DIR)/6_wires_unfilled.odb
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
 
-# FILL
-fill_and_connect
-write_db $::env(RESULT_DIR)/6_wires.odb
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+zset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+0set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+3set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+4set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+4set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+5set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+0set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+4set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+5set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+5set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+0set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+xset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+zset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+,set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+xset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+\set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+*set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+xset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+;set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+xset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+0set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+qset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+1set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+zset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+{set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+qset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+qset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+|set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+qset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+yset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+}set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+pset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+[set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+]set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+"set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+'set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+gset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+;set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+kset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+hset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+-set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Mset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+7set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+#set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+fset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+aset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+cset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+ set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+$set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+:set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+nset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+vset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+(set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Uset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Lset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Tset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+Rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+)set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+/set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+6set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+_set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+wset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+iset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+rset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+eset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+sset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+.set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+oset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+dset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+bset added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+
+
+set added [place_new_cells $statuses]
+foreach inst $added { puts "WIRES: hold buffer [$inst getName] [[$inst getMaster] getName]" }
+puts "WIRES: [llength $added] hold buffers"
+

@@ -149,8 +149,11 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
   (fe65abd) that names its input database, so a rebuild reruns the slice
   from its tree stage; the top ran with the slice's stages held (`-o
   abstract-lb_slice`), and the slice's threshold-swap stage with its ECO
-  stage held (`-o eco-lb_slice`). The top's slow-wire, repeater and hold
-  stages ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
+  stage held (`-o eco-lb_slice`). The steps those three stages share moved
+  into `flow/comacchio_lb/eco_procs.tcl` after sign-off, so their stamps
+  predate the committed scripts; the hold stage, run again with them in a
+  scratch folder, wrote the same database (`runs/top_r5.rst`). The top's
+  slow-wire, repeater and hold stages ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
   eco-comacchio_lb`), whose stamps predate comment and refactoring edits
   of their scripts (`runs/top_r3.rst`). The top's slow-wire and repeater stages
   ran on the slice views of `eco_r1`, its hold stage and the sign-off on
