@@ -346,7 +346,8 @@ handoff: final-comacchio_lb abstract-lb_slice abstract-comacchio_lb
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, then the project's own
 # checks. Every step runs even when an earlier one fails, and the target
-# fails if any did.
+# fails if any did. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
 include checks.mk flat.mk
 
 OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
@@ -355,7 +356,7 @@ OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacc
 .PHONY: signoff
 signoff: final-lb_slice abstract-lb_slice final-comacchio_lb
 	@failed=""; \
-	signoff run signoff/lb_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/lb_slice || failed="$$failed signoff:lb_slice"; \
-	signoff run signoff/comacchio_lb.toml -j $(NUM_CORES) --out $(BUILD)/signoff/comacchio_lb || failed="$$failed signoff:comacchio_lb"; \
+	signoff run signoff/lb_slice.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lb_slice || failed="$$failed signoff:lb_slice"; \
+	signoff run signoff/comacchio_lb.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/comacchio_lb || failed="$$failed signoff:comacchio_lb"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"
