@@ -18,6 +18,14 @@ sdc = ["constraints/lb_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/lb_slice_shift.sdc"]
 
+# SLICE BENCH
+# The slice's own testbench, with the directed walk, stash and reset checks
+# that the top's bench does not reach
+[[extra_bench]]
+top = "lb_slice_tb"
+files = ["tb/lb_slice_tb.sv"]
+plusargs = ["+seed=1"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
