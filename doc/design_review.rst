@@ -9,9 +9,16 @@ Cases 13 to 17 were found afterwards by reading the plan in the same way. The
 table records the outcome. Every fix is in the specification or the interface
 specification.
 
-The testbench runs are selected with ``+test=NAME`` on
-``tb/comacchio_lb_tb.sv``. The slice's directed testbench is
-``tb/lb_slice_tb.sv``.
+The last column names the test or check and the run in ``runs/`` that shows
+it. The testbench runs are selected with ``+test=NAME`` on
+``tb/comacchio_lb_tb.sv``. Where a row names such a run, it passed in the
+top's sign-off run ``signoff_top_r5`` (commit 8f44022) on the RTL and on the
+synthesized and final netlists, and in the slice's ``signoff_r8`` (commit
+0a44f27), which runs the same bench. The counts quoted from a run are the
+bench's own summary lines in the ``signoff_top_r5`` logs. The slice's
+directed testbench is ``tb/lb_slice_tb.sv``. Its last recorded run is at
+commit be31d3b (``runs/first_synthesis.rst``), before the RTL freeze, and no
+run of it on the frozen RTL is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +40,9 @@ The testbench runs are selected with ``+test=NAME`` on
      - Every engine register that holds an entry is searched like a stash
        slot. An entry leaves the engine's registers, and its stash slot is
        released, only two cycles after the write that placed it in a row.
-     - ``walk_hazard``, and lookups of the moved key in the slice testbench
-       around the first, a middle and the last move of a walk
+     - ``walk_hazard``, in ``signoff_top_r5``. The slice testbench's walk,
+       with lookups of the moved key around the first, a middle and the last
+       move, passed at be31d3b and has no recorded run on the frozen RTL.
    * - 2
      - The stash is full and the table near its cuckoo limit. The walk's
        starting slot is released after the first write and taken by a new
@@ -44,7 +52,7 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - The starting slot stays reserved until the walk ends. A failed walk
        parks its last displaced entry there, last in insert order.
-     - ``stash_overflow``
+     - ``stash_overflow``, in ``signoff_top_r5`` (1,145 learns).
    * - 3
      - An upset turns blade 17 into 19, and lookups miss and count the error.
        The aging visit increments the age and writes the row back with check
@@ -53,7 +61,8 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - The engine checks every row that it reads. Aging leaves a failing row
        unchanged, and only an insert reuses it.
-     - ``check_aging``
+     - ``check_aging``, in ``signoff_top_r5``: 492 misses on corrupted
+       entries, with the check error counters compared against the model.
    * - 4
      - Software enables aging and then holds ``rst_n``. The configuration
        register's clock gate is closed, so no edge reaches the register and
@@ -61,8 +70,10 @@ The testbench runs are selected with ``+test=NAME`` on
        reset in the same way and hits after clearing.
      - serious
      - Every clock gate's enable includes its domain's reset.
-     - ``reset_core``, ``reset_ahb`` and ``reset_both``, from a random start
-       state, with the configuration set and the stash full before the reset
+     - ``reset_core``, ``reset_ahb`` and ``reset_both``, in
+       ``signoff_top_r5``. ``reset_both`` starts each of its four rounds from
+       random traffic and AHB activity, with AGING set, and fills the stash
+       in one round.
    * - 5
      - A MAP write starts just before ``rst_n`` falls. The core never
        acknowledges, so ``ahb_hreadyout`` stays low for the whole reset.
@@ -72,8 +83,9 @@ The testbench runs are selected with ``+test=NAME`` on
      - A waiting access watches the synchronized core ready bit and ends with
        ERROR if it falls. The core accepts a request only after it has seen
        the request low since it became ready.
-     - ``reset_core``, with ``rst_n`` asserted in each cycle of a MAP write
-       and of a counter read
+     - ``reset_core``, in ``signoff_top_r5``: ``rst_n`` asserted at each of
+       the 38 ``clk`` offsets of a MAP write and of a counter read (17 and 11
+       of them ended with ERROR, none with a write after the reset).
    * - 6
      - With 500 ps outside the slice, 290 ps inside and 25 ps uncertainty,
        25 ps were left. Each level times from its own mean clock arrival, so
@@ -82,16 +94,16 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - Budgets of 440 ps outside and 250 ps inside, which leave 125 ps. The
        top's tree holds the levels' mean arrivals within 60 ps.
-     - the flat timing script across both levels, at both corners in both
-       modes, listing every slice port path against its budget
-       (``make flat-timing``, ``runs/flat_r1.rst``, flat_r2 in
-       ``runs/top_r2.rst`` and flat_r3 in ``runs/top_r3.rst``). It has run
-       and stays open. On the top after its ECO (flat_r3) every slice port
-       path meets its budgets, and the slices' registers come 11 to 25 ps
-       before the top's mean at SS, inside the 60 ps; the assembly misses
-       setup by 7.6 ps (the core reset), hold by 5.1 ps at FF (a slice's
-       ``rsp_valid`` into the top's return registers) and, in shift mode,
-       hold by 21.3 ps at SS on the AHB reset input.
+     - ``make flat-timing``, both levels' netlists and extracted wires at SS
+       and FF in both modes, with every slice port path listed against its
+       budgets. Closed since ``flat_r5`` (``runs/top_r5.rst``), with ``func``
+       setup +2.0 ps at SS and hold +0.3 ps at FF, and ``shift`` hold +1.2 ps
+       at FF. Every slice port path stays within 440 ps outside (worst
+       416 ps) and 250 ps inside (worst 214 ps). The slices' registers come
+       11 to 25 ps before the top's mean at SS and between 8 ps early and
+       1 ps late at FF. ``flat_r1`` to ``flat_r4`` missed, last on hold at FF
+       on slice outputs (−10.1 ps in ``flat_r4``), which the slices' timing
+       views had hidden from the top's own timing.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case
@@ -101,13 +113,12 @@ The testbench runs are selected with ``+test=NAME`` on
      - Each rail's bumps lie on their own 50 um grid, offset by 25 um from the
        other rail's, and each is fed at several points under its 16 um pad.
        The split is checked again after the first power figure.
-     - the top's IR check, and the power and IR record in ``runs/``
-       (``runs/power_ir.rst``, ``runs/top_r2.rst``). The first routed top
-       dropped 6.30% on VDD and 6.43% on VSS: its M9 straps carried the
-       current tens of microns, and a quarter of the bumps had no strap of
-       their net under the pad. With 2.0 um M8 and M9 straps of each net
-       every 6.25 um, the rebuilt top drops 1.51% and 1.64% in sign-off's IR
-       check, inside its 2%, and the slice 0.50%, inside its 1%. Closed.
+     - Sign-off's IR check at each level (``runs/power_ir.rst``). The first
+       routed top dropped 6.30% on VDD and 6.43% on VSS (``power_ir_r1``).
+       With 2.0 um M8 and M9 straps of each net every 6.25 um, the top drops
+       1.51% and 1.64% (``signoff_top_r5``), inside its 2%, and the slice
+       0.50% and 0.48% (``signoff_r8``), inside its 1%. Closed. Every figure
+       rests on the SRAM's typical-only model and is an estimate.
    * - 8
      - After SWAP and RETIRE, a second SWAP makes the old previous map next,
        which is the SRAM now read as previous. MAP writes then land on a live
@@ -116,8 +127,8 @@ The testbench runs are selected with ``+test=NAME`` on
      - Next is the one SRAM that is neither the new current nor the new
        previous map. RETIRE does nothing when the two roles already share an
        SRAM.
-     - ``ahb``, with SWAP and RETIRE in every order, back to back, and MAP
-       writes between them
+     - ``ahb``, in ``signoff_top_r5``, with SWAP and RETIRE in every order,
+       back to back, and MAP writes between them.
    * - 9
      - The reset synchronizer's output falls at once on assertion and feeds
        the synchronous reset of ``res_valid``, which can go metastable while
@@ -125,7 +136,10 @@ The testbench runs are selected with ``+test=NAME`` on
      - minor
      - The reset synchronizers synchronize assertion as well as release, and
        the minimum reset lengths count their stages.
-     - the crossings check, and ``reset_both``
+     - Sign-off's crossings check in ``signoff_top_r5``, which passes with
+       the reset pins listed as synchronized by ``lb_reset_sync`` (a check of
+       structure only), and ``reset_both``. No simulation shows
+       metastability itself.
    * - 10
      - After a RETIRE, a lookup that races the aging write clearing its entry
        may get the learned or the current blade. After a dropped learn,
@@ -135,16 +149,22 @@ The testbench runs are selected with ``+test=NAME`` on
      - None in the design, because both outcomes are correct. The interface
        specification states both cases, and the testbench accepts either
        blade there.
-     - the testbench scoreboard, with both cases reached in ``check_aging``
-       and ``stash_overflow``
+     - The testbench scoreboard. Both cases are reached in
+       ``signoff_top_r5``: ``check_aging`` had 8 hits and 12 cleared entries
+       in an aging race, and ``stash_overflow`` 150 hits and 983 misses
+       after learns that may have been dropped.
    * - 11
      - An outline of 140 by 140 um with 5,618 um² of SRAM and about
        3,500 um² of cells after growth is 45 to 47% utilized, not 52%.
      - minor
      - The outline is sized from the first synthesis as
        sqrt((cell area x 1.15 + 5,618 um²) / 0.52).
-     - the utilization check on the placed slice
-       (``scripts/check_floorplan.py``)
+     - The utilization check on the placed slice
+       (``scripts/check_floorplan.py``): 140.4 um square, 51.6% placed
+       (``place_r2``). The final slice is at 55.2%, over the
+       project's 52 ± 3% (``signoff_r8``, ``make check-physical-lb_slice``),
+       mostly from about 4,600 hold buffers. The miss stands in
+       ``signoff/pending``.
    * - 12
      - A count of the planned logic gives 11,000 to 13,000 slice cells at 16
        stash slots. Over the accepted 8 to 24 slots the depth moves the count
@@ -153,7 +173,9 @@ The testbench runs are selected with ``+test=NAME`` on
      - Cells are counted at the first synthesis and the depth is set nearest
        24,000. If the slice is still off, the planned size is corrected and
        the gap recorded, without padding or cutting function.
-     - ``runs/first_synthesis.rst``
+     - ``runs/first_synthesis.rst``: ``STASH_DEPTH`` 21 gives 23,824 cells,
+       and the slice synthesized at 23,957 in ``route_r5``. The top's gap
+       (12,685 against 16,000) is recorded under Sizes in the specification.
    * - 13
      - A hit queued an age refresh in a four-deep queue. A session in steady
        use was aged out when the full queue dropped its refresh, when a hit
@@ -164,7 +186,7 @@ The testbench runs are selected with ``+test=NAME`` on
      - One used bit per row, set by every hit and moved with the entry. A
        visit that finds it set writes the age as 0. The bit is sampled again
        at the clearing write.
-     - ``check_aging``
+     - ``check_aging``, in ``signoff_top_r5``.
    * - 14
      - A transient read of the wrong row made a lookup of a resident key fail
        its check and miss. With the maps disagreeing, the key was learned
@@ -175,9 +197,10 @@ The testbench runs are selected with ``+test=NAME`` on
      - A priority select (way 0, way 1, engine registers, last learn, stash
        from the oldest slot), and inserts that discard an entry whose key is
        already in one of its buckets with good check bits.
-     - the duplicate-discard case of the slice testbench. The transient
-       wrong-row read itself cannot be produced at the ports, since it needs
-       a fault inside an SRAM.
+     - The duplicate-discard case of the slice testbench, which passed at
+       be31d3b and has no recorded run on the frozen RTL. The top's bench has
+       no such case. The transient wrong-row read itself cannot be produced
+       at the ports, since it needs a fault inside an SRAM.
    * - 15
      - ``hresetn`` rises while ``ahb_hreadyout`` is high. For two ``hclk``
        cycles the synchronized reset still holds the slave, so an address
@@ -186,7 +209,9 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - ``ahb_hreadyout`` is held low while the AHB domain is in reset, until
        the synchronized ``hresetn`` releases.
-     - ``reset_ahb``, with an access in the first cycle after the reset ends
+     - ``reset_ahb``, in ``signoff_top_r5``, with an access in the first
+       cycle after the reset ends and ``hresetn`` asserted in each cycle of a
+       core access.
    * - 16
      - If the slice's SDC put 440 ps of external delay on its ports, the slice
        could take up to 840 - 25 - 440 = 375 ps inside while the top took its
@@ -195,9 +220,11 @@ The testbench runs are selected with ``+test=NAME`` on
      - serious
      - 565 ps of external delay on the slice's ports, so the slice keeps
        250 ps and the 125 ps belongs to neither level.
-     - the slice's SDC and the flat timing script (``runs/flat_r1.rst``): no
-       slice pin takes more than 225 ps inside. Open with case 6, whose
-       misses are outside the slices.
+     - The slice's SDC, which sign-off holds to 565 ps in ``func``
+       (``signoff/lb_slice.toml``), and ``make flat-timing``. Closed since
+       ``flat_r5`` (``runs/top_r5.rst``): no slice pin takes more than
+       214 ps inside (225 ps in ``flat_r1``) or 416 ps outside, and flat
+       timing closes in both modes.
    * - 17
      - AGING and INJECT kept in the AHB domain with a copy in the core.
        ``hresetn`` alone returns the AHB copy to its defaults while the slices
@@ -206,14 +233,19 @@ The testbench runs are selected with ``+test=NAME`` on
      - minor
      - AGING and INJECT live only in the core domain and are reset by
        ``rst_n`` alone.
-     - ``reset_ahb`` and ``reset_core``
+     - ``reset_ahb`` (AGING and INJECT read back after ``hresetn``) and
+       ``reset_core``, in ``signoff_top_r5``.
 
 The review found these sound: the input path (479 ps), the output path
 (269 ps), the SRAM read path (240 ps) and its setup, the logic depth of the
 parser, hash, compare and decision stages, the 11-cycle latency, the alignment
 of the map and slice paths, the learn bypass, the sharing of banks between
 lookups and the engine, clearing in 256 cycles, and the 21 scan chains. SRAM
-input hold at FF closes by only 5 to 14 ps with the early SRAM clock
-(estimate). It is thin and is watched at the first clock tree.
+input hold at FF was expected to close by only 5 to 14 ps with the early SRAM
+clock (estimate). The built trees take the table SRAMs' clocks 54 to 73 ps
+before the slice registers' mean (``route_r5``) and the map SRAMs' 56 to 80 ps
+before the top's (``top_r2``), and hold at FF passes at sign-off at both
+levels, +2.4 ps in the slice and +4.7 ps at the top, on paths that end
+elsewhere. Paths at the SRAMs remain estimates.
 
 A later change to the architecture gets the same review.

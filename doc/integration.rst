@@ -1,17 +1,193 @@
 Comacchio-LB integration notes
 ==============================
 
-Comacchio-LB is placed once in the chip, as the hard macro ``comacchio_lb``.
-The MAC abuts its west edge and delivers one header window per ``clk`` cycle.
-The traffic manager sits at its east edge and enqueues each result in the cycle
-that it arrives. Software reaches the block through an AHB-Lite slave on the
-north edge. Inside, the macro holds four instances of the table slice
-``lb_slice``, itself a hard macro, and 19 SRAMs.
+Comacchio-LB is placed once in the chip, as the hard macro ``comacchio_lb``,
+209.52 um wide and 595.89 um tall. The MAC abuts its west edge and delivers one
+header window per ``clk`` cycle. The traffic manager sits at its east edge and
+enqueues each result in the cycle that it arrives. Software reaches the block
+through an AHB-Lite slave at the north end. Inside, the macro holds four
+instances of the table slice ``lb_slice``, itself a hard macro of 140.4 um
+square, in one column with 9.984 um plain channels between them, and three map
+SRAMs beside the column. Each slice holds four more SRAMs.
 
-Ports, registers, reset lengths and the bring-up sequence are given in the
-interface specification (``doc/interface.rst``). The design behind them is in
-the specification (``doc/spec.rst``). These notes cover what the chip must
-provide at the boundary.
+The top routes signals on M2 to M7 and its power mesh on M8 and M9, and the
+slice routes on M2 to M6. The LEF abstracts obstruct every layer that a level
+uses over its whole outline, so the chip routes nothing across the block.
+
+Ports, registers, reset lengths and the software sequences are defined in the
+interface specification (``doc/interface.rst``), and the design behind them in
+the specification (``doc/spec.rst``). These notes give what the chip must
+provide at the boundary and what it receives. Unless a figure names another
+run, physical figures come from the routed databases of ``top_r5`` (top,
+commit 8f44022) and ``slice_r8`` (slice, commit 0a44f27), timing figures from
+their sign-off runs ``signoff_top_r5`` and ``signoff_r8``, and flat figures
+from ``flat_r5`` (``runs/top_r5.rst``).
+
+Pin plan
+--------
+
+Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5. Positions are in um from the lower left corner of the level's
+outline, along the edge. The spans below are those of the routed layouts.
+
+.. list-table:: Top level, ``comacchio_lb``
+   :header-rows: 1
+
+   * - ports
+     - bits
+     - edge
+     - layer
+     - span (um)
+     - clock
+   * - ``hdr_valid``, ``hdr_handle``, ``hdr_data``
+     - 529
+     - west
+     - M4
+     - y = 312.3 to 447.9
+     - ``clk``
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y = 299.9
+     -
+   * - ``res_valid``, ``res_handle``, ``res_blade``, ``res_hit``,
+       ``res_error``
+     - 27
+     - east
+     - M4
+     - y = 311.1 to 347.9
+     - ``clk``
+   * - ``ahb_*``
+     - 90
+     - north
+     - M5
+     - x = 0.8 to 9.3, and ``ahb_htrans[0]`` at 47.1
+     - ``hclk``
+   * - ``hclk``, ``hresetn``
+     - 2
+     - north
+     - M5
+     - x = 9.2 to 9.7
+     - ``hresetn`` asynchronous
+   * - ``rst_n``, ``test_mode``
+     - 2
+     - south
+     - M5
+     - x = 5.3 to 5.4
+     - ``rst_n`` asynchronous, ``test_mode`` static
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - x = 15.0
+     - static in each mode
+   * - ``scan_in``, ``scan_out`` 16 to 20 (top chains)
+     - 10
+     - south
+     - M5
+     - x = 0.8 to 7.5
+     - 16 to 19 ``clk``, 20 ``hclk``
+   * - ``scan_in``, ``scan_out`` 0 to 15 (slice chains)
+     - 32
+     - south
+     - M5
+     - four groups at x = 47.1 to 50.3, 82.2 to 82.9, 117.3 to 118.0 and
+       152.5 to 153.1, one group for each chain position k of the four slices
+     - ``clk``
+   * - ``VDD``, ``VSS``
+     -
+     - whole die
+     - M9
+     - the mesh's M9 straps, 32 and 33 pin shapes
+     -
+
+.. list-table:: Table slice, ``lb_slice``
+   :header-rows: 1
+
+   * - ports
+     - bits
+     - edge
+     - layer
+     - span (um)
+     - clock
+   * - ``req_valid``, ``req_key``
+     - 97
+     - west
+     - M4
+     - y = 2.7 to 117.0
+     - ``clk``
+   * - ``map_cur_blade``, ``map_prev_blade``
+     - 16
+     - west
+     - M4
+     - y = 60.8 to 65.2
+     - ``clk``
+   * - ``rst_n``
+     - 1
+     - west
+     - M4
+     - y = 70.9
+     - ``clk``, registered synchronous reset from the top
+   * - ``cfg_*``
+     - 20
+     - west
+     - M4
+     - y = 110.1 to 125.9
+     - ``clk``
+   * - ``req_bucket0``, ``req_bucket1``
+     - 18
+     - west
+     - M4
+     - y = 131.2 to 134.3
+     - ``clk``
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y = 137.8
+     -
+   * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
+     - 10
+     - east
+     - M4
+     - y = 36.8 to 68.5
+     - ``clk``
+   * - ``evt_hit``, ``evt_miss``, ``evt_learn``, ``evt_drop``
+     - 4
+     - east
+     - M4
+     - y = 60.1 to 69.6
+     - ``clk``
+   * - ``evt_check_error``
+     - 2
+     - east
+     - M4
+     - y = 101.4 to 103.4
+     - ``clk``
+   * - ``rsp_ready``
+     - 1
+     - east
+     - M4
+     - y = 115.6
+     - ``clk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 9
+     - south
+     - M5
+     - chains 0 to 3 at x = 2.2 to 4.0, 36.2 to 36.3, 70.3 to 70.4 and
+       104.3 to 104.4, ``scan_en`` at 42.7
+     - ``clk`` in shift
+   * - ``VDD``, ``VSS``
+     -
+     - whole slice
+     - M6
+     - the grid's M6 straps, 26 pin shapes each
+     -
+
+The four slices stand at x = 47.088 um in orientation R0, ``u_slice0`` at
+y = 453.312 um down to ``u_slice3`` at y = 2.16 um, so every slice faces the
+west strip with its request edge and the east strip with its response edge.
 
 Clocks
 ------
@@ -20,153 +196,390 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
-     - source
+     - period, ``func``
+     - period, ``shift``
+     - insertion delay, SS / TT / FF
+     - port registers from their mean, SS / TT / FF
    * - ``clk``
      - 0.840 ns (1.190 GHz)
-     - the chip's core clock, shared with the MAC's output registers and the
-       traffic manager's input registers
+     - 10 ns
+     - 589.4 / 417.0 / 320.5 ps
+     - 28.0 / 14.8 / 23.5 ps (limit 42 ps)
    * - ``hclk``
-     - 2.5 ns (400 MHz)
-     - the clock of the AHB interconnect, asynchronous to ``clk``
-   * - both, in scan shift
-     - 10 ns (100 MHz)
-     - the tester
+     - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 148.0 / 103.4 / 78.9 ps
+     - 2.7 / 1.1 / 1.3 ps
 
-- The block has no divided or generated clocks.
-- The block's own tree starts at its ``clk`` pin. The port budgets below are
-  set against an ideal clock at the pins, so the chip's tree must balance the
-  MAC's and the traffic manager's registers with the block's insertion delay,
-  which the Liberty view carries.
-- No phase relation between ``clk`` and ``hclk`` is assumed. The block
-  synchronizes everything that crosses between them.
+The insertion delay is the mean clock arrival at the level's registers behind
+its clock pin, with the ``BUFx4_ASAP7_75t_R`` of the constraints driving the
+pin (sign-off's clock figures in ``signoff_top_r5``). ``clk`` is the chip's
+core clock, shared with the MAC's output registers and the traffic manager's
+input registers. ``hclk`` is the clock of the AHB interconnect. The block has
+no divided or generated clocks, and every crossing between the two clocks is
+synchronized inside it.
 
-Resets
-------
+Every port budget counts from the mean clock arrival at the block's own
+registers, not from the pin. To give the MAC and the traffic manager the
+budgets below, the chip's tree must therefore clock their registers at the
+same time as the block's registers, which means reaching the block's ``clk``
+pin earlier by the insertion delay:
 
-- ``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active
-  low and may be asserted and released asynchronously, since the block
-  synchronizes each in its own domain.
-- Each reset must be held while its clock runs, because the synchronizers
-  need clock edges to pass it. A reset applied with the clock stopped does not
-  reach the logic.
-- The minimum lengths are in Reset lengths of the interface specification.
-- After ``rst_n`` the block clears its SRAMs and gives no results until
-  STATUS.ready is 1. Headers sent before that are not forwarded, so the MAC
-  should hold traffic back or the chip should accept their loss.
-- ``hresetn`` alone leaves traffic running.
-- ``test_mode`` must be 0 in function. It is held at 1 in test, where it
-  bypasses the reset synchronizers.
-- The software sequence after reset is in Bring-up of the interface
-  specification.
+- 589 ps earlier at SS and 321 ps earlier at FF. The chip's tree must track
+  the difference of 269 ps between the corners, or it comes out of the
+  budgets at one of them.
+- Any remaining skew between the chip's registers and the block's comes out
+  of the setup budgets at SS and out of hold at FF. Hold is timed with 0 ps of
+  minimum external delay, so an input must not change before the clock edge
+  reaches the block's registers.
+- The Liberty views are written from the routed layout with propagated
+  clocks. Their arcs count from the ``clk`` pin and include the tree, which
+  they also give as the minimum and maximum clock tree path of ``clk``.
+- ``hclk`` needs the same treatment with 148 ps at SS and 79 ps at FF, where
+  the 1.25 ns budgets leave more room.
 
-Ports and pin plan
-------------------
+Inside the block, each slice's clock pin is fed by a repeated line from a
+root buffer beside the ``clk`` port, off the top's main tree, so that the
+slices' registers land near the top registers' mean. A slice's registers sit
+362.7 ps behind its own pin at SS and 207.1 ps at FF (its views, undriven pin,
+``runs/top_r2.rst``). In the assembly they come 11.4 to 24.9 ps before the
+top's mean at SS and between 8.3 ps early and 1.1 ps late at FF, inside the
+60 ps that the slice budgets allow.
 
-.. list-table::
-   :header-rows: 1
+Budgets
+-------
 
-   * - group
-     - edge
-     - clock
-   * - ``hdr_valid``, ``hdr_handle``, ``hdr_data``
-     - west, middle 300 um
-     - ``clk``
-   * - ``clk``
-     - west, beside the header pins
-     -
-   * - ``res_valid``, ``res_handle``, ``res_blade``, ``res_hit``, ``res_error``
-     - east, middle
-     - ``clk``
-   * - ``ahb_*``, ``hclk``, ``hresetn``
-     - north
-     - ``hclk``
-   * - ``rst_n``
-     - south
-     - ``clk``
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - south
-     -
+Top level
+~~~~~~~~~
 
-Exact pin positions are in the LEF abstract. The widths and meaning of every
-port are in Top-level ports of the interface specification.
-
-Budgets at the boundary
------------------------
+The delays are the SDC's external delays (``constraints/comacchio_lb_func.sdc``
+and ``constraints/comacchio_lb_shift.sdc``), from the mean register clock
+arrival of the named clock. Every port is timed with a ``BUFx4_ASAP7_75t_R``
+driver and a 4 fF load, and a stronger load or a weaker driver must be checked
+again. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with setup at SS
+(0.63 V, 100 C) and hold at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget given to the chip
-     - left to the block
-   * - ``hdr_*``
-     - input delay 336 ps (40% of the period)
+     - ``func``, max / min
+     - left to the block in ``func``
+     - ``shift``, max / min
+   * - ``hdr_*`` in
+     - 336 / 0 ps on ``clk`` (40% of the period)
      - 840 - 336 - 25 = 479 ps
-   * - ``res_*``
-     - output delay 546 ps (65% of the period)
-     - 840 - 546 - 25 = 269 ps
-   * - ``ahb_*``
-     - input and output delay 1.25 ns on ``hclk``
+     - 4.0 ns / 0 on ``clk``
+   * - ``res_*`` out
+     - 546 / 0 ps on ``clk`` (65%)
+     - 840 - 546 - 25 = 269 ps, of which 121.5 ps is left at SS
+     - 4.0 ns / 0 on ``clk``
+   * - ``ahb_*`` in and out
+     - 1.25 ns / 0 on ``hclk``
      - 2,500 - 1,250 - 25 = 1,225 ps
-   * - all ports, scan shift
-     - input and output delay 4 ns on the 10 ns clocks
+     - 4.0 ns / 0 on ``hclk``
+   * - ``rst_n``
+     - at most 840 ps to its synchronizer, without clock latency
+     - asynchronous
+     - 4.0 ns / 0 on ``clk``
+   * - ``hresetn``
+     - at most 2,500 ps to its synchronizer, without clock latency
+     - asynchronous
+     - 4.0 ns / 0 on ``hclk``
+   * - ``scan_in``, ``scan_out`` 0 to 19
+     - not timed (420 ps on ``clk`` only gives them a clock)
      -
+     - 4.0 ns / 0 on ``clk``
+   * - ``scan_in``, ``scan_out`` 20
+     - not timed (1.25 ns on ``hclk``)
+     -
+     - 4.0 ns / 0 on ``hclk``
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     -
+     - held at 1
 
-- The MAC must deliver ``hdr_*`` at the pins within 336 ps of the clock edge,
-  which suits an abutting MAC with registered outputs.
-- ``res_*`` leave the block's output registers through one buffer, so the
-  traffic manager has 546 ps for its own logic and setup.
-- Hold is timed with a minimum external delay of 0 ps on every port, so an
-  input must not change before the clock edge reaches the block's pins.
-- Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
-  A stronger load or a weaker driver must be rechecked.
-- Setup uncertainty is 25 ps and hold uncertainty 8 ps, at SS 0.63 V 100 C
-  for setup and at FF for hold.
+The result registers drive the ``res_*`` pins through one buffer, so the
+traffic manager has its 546 ps for its own logic and setup. At sign-off
+(``signoff_top_r5``) the worst output hold slack is +46.9 ps at FF, on
+``ahb_hrdata``.
 
-The table slice
----------------
+Table slice
+~~~~~~~~~~~
 
-``lb_slice`` is hardened once. One netlist and one LEF abstract serve all four
-instances, ``u_slice0`` in the north to ``u_slice3`` in the south, which stand
-in one column, all in orientation R0. One set of slice port budgets holds at
-all four placements (440 ps outside the slice, 250 ps inside, 125 ps kept for
-the clock paths of both levels). The budgets are derived under Timing budgets
-in the specification. The chip sees only ``comacchio_lb``, but the slice's
-views and the flat timing reports across both levels are handed over with it,
-for ECOs and for timing the assembly flat.
+One set of slice port budgets holds at all four placements. Each path between
+a top register and a slice register has 840 ps, shared as follows:
+
+    440 outside + 250 inside + 25 uncertainty + 125 margin = 840 ps
+
+The 125 ps is kept for what neither level sees alone: 5% OCV on the unshared
+clock paths of both levels (at most 2 x 12.5 = 25 ps) and the difference
+between the levels' mean clock arrivals, which the top's tree holds within
+60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - edge
+     - outside, the top's share
+     - inside, the slice's share
+     - slice SDC, ``func``
+     - slice SDC, ``shift``
+   * - ``rst_n``, ``req_*``, ``map_*``, ``cfg_*`` in
+     - west
+     - 440 ps
+     - 250 ps
+     - 565 / 0 ps input delay
+     - 4.0 ns / 0
+   * - ``rsp_*``, ``evt_*`` out
+     - east
+     - 440 ps
+     - 250 ps
+     - 565 / 0 ps output delay
+     - 4.0 ns / 0
+   * - ``scan_in``, ``scan_out``
+     - south
+     - not timed in ``func``
+     -
+     - 565 / 0 ps, so that the views carry arcs for the top's ``shift``
+     - 4.0 ns / 0
+
+- The slice's SDC (``constraints/lb_slice_func.sdc``) puts
+  840 - 25 - 250 = 565 ps of external delay on every port, so the slice keeps
+  250 ps inside. Sign-off holds it there: ``signoff/lb_slice.toml`` requires
+  at least 565 ps of maximum and at most 0 ps of minimum delay on these ports
+  in ``func``, and 4.0 ns in ``shift``.
+- The top holds its part to 440 ps with a bound of 840 - 125 = 715 ps from
+  ``clk`` to the slices' inputs and through their outputs
+  (``constraints/comacchio_lb_func.sdc``). The slices' views carry the other
+  250 ps, and 715 ps less the 25 ps of uncertainty leaves 690 = 440 + 250 ps.
+- Flat timing with both levels' netlists and extracted wires
+  (``make flat-timing``, ``constraints/comacchio_lb_flat_func.sdc``) takes
+  these bounds off and judges every slice port path against the period. It
+  is the check that counts.
+
+Measured in ``flat_r5``, over the four slices, at SS for the shares and at FF
+for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - worst outside (of 440 ps)
+     - worst inside (of 250 ps)
+     - worst hold
+   * - ``req_*``
+     - 286 ps
+     - 213 ps
+     - +8.3 ps
+   * - ``map_*``
+     - 277 ps
+     - 214 ps
+     - +54.8 ps
+   * - ``cfg_*``
+     - 310 ps
+     - 200 ps
+     - +64.2 ps
+   * - ``rst_n``
+     - 173 ps
+     - 183 ps
+     - +41.8 ps
+   * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
+     - 407 ps
+     - 82 ps
+     - +10.3 ps
+   * - ``rsp_ready``
+     - 310 ps
+     - 170 ps
+     - +39.1 ps
+   * - ``evt_*``
+     - 416 ps
+     - 113 ps
+     - +80.2 ps
+
+Flat timing closes in both modes at both corners: ``func`` setup +2.0 ps at SS
+and hold +0.3 ps at FF, ``shift`` hold +1.2 ps at FF and +28.4 ps at SS. The
+worst ``func`` hold is inside the slices (``u_engine.ram_address[6]``).
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously.
+Each is synchronized in its own domain, for assertion as well as release, and
+the logic behind it uses synchronous resets, so each reset must be held while
+its clock runs. A reset applied with its clock stopped does not reach the
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - asserted alone
+     - ports while it is in effect
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - Clears every valid bit in the header, parser, dispatch, slice and
+       result pipelines, so a header in flight gives no result. Empties the
+       stash, stops the insert engine and aging, and resets the roles, AGING,
+       INJECT and the counters. On release all 19 SRAMs are cleared in 256
+       ``clk`` cycles. A waiting core access ends with ERROR.
+     - Headers are not accepted and give no result until STATUS.ready is 1.
+       Core registers answer ERROR at once. ID, STATUS and SCRATCH answer.
+   * - ``hresetn``
+     - ``hclk``
+     - 6 ``hclk`` cycles
+     - Resets ID, STATUS, SCRATCH and the AHB state machine. The maps,
+       roles, table, AGING, INJECT, counters and traffic are untouched, and
+       results continue. An access in flight is abandoned. If the core had
+       already taken it, the core completes it, and software finds out by
+       reading back.
+     - ``ahb_hreadyout`` is low from the synchronized assertion until two
+       ``hclk`` cycles after ``hresetn`` rises, so the first address phase
+       waits until the slave can carry it out.
+
+When both are asserted, each domain follows its own rules, and the order of
+release does not matter. The lengths are derived under Resets in the
+specification. ``test_mode`` must be 0 in function. In test it is held at 1,
+which hands both reset pins to the logic past their synchronizers.
+
+The chip brings the block up in this order:
+
+1. Run ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` at 0.
+2. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` for at
+   least 6 ``hclk`` cycles, and release them in either order.
+3. Wait for STATUS.ready (address 0x0004, bit 0). Clearing takes 256 ``clk``
+   cycles after the core leaves reset. The MAC should hold traffic back until
+   then, or the chip must accept the loss of those headers.
+4. Write the next map through the MAP window (0x1000 to 0x1FFC).
+5. Write COMMAND.SWAP, then COMMAND.RETIRE, and start traffic.
 
 Scan
 ----
 
-- There are 21 chains: four in each slice and five in the top (four on
-  ``clk``, one on ``hclk``). Their numbering on ``scan_in`` and ``scan_out``
-  is in Top-level ports of the interface specification.
-- ``scan_en`` selects shift in every chain and opens every clock gate.
-- ``test_mode`` is static during test.
-- Both clocks must run during shift, since chain 20 is on ``hclk``.
-- No chain crosses clock domains, and the synchronizer stages are not on any
-  chain.
+Full scan covers every flip-flop except the synchronizer stages, in 21 chains.
+``scan_en`` selects shift in every chain and opens every clock gate.
+``test_mode`` is static during test. Both clocks run at 10 ns (100 MHz) in
+shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flip-flops each
+     - output against input
+   * - 4s + k, for k = 0 to 2
+     - chain k of slice s (``u_slice0`` to ``u_slice3``)
+     - ``clk``
+     - 1,261
+     - inverted
+   * - 4s + 3
+     - chain 3 of slice s
+     - ``clk``
+     - 1,262
+     - not inverted
+   * - 16 to 18
+     - top
+     - ``clk``
+     - 819
+     - inverted
+   * - 19
+     - top
+     - ``clk``
+     - 820
+     - not inverted
+   * - 20
+     - top
+     - ``hclk``
+     - 119
+     - inverted
+
+The chains hold 23,576 flip-flops in all, and the longest takes 1,262 shift
+cycles. Every chain shifted clean in the project's scan simulation on the
+final netlists of ``top_r5`` and ``slice_r8`` (``make check-scan-comacchio_lb``,
+``runs/top_r5.rst``), and flat timing of ``shift`` closes (``flat_r5``). Only
+``func`` and ``shift`` are constrained.
 
 Power
 -----
 
-- The block has one supply, VDD and VSS. Its supply pins are the straps of the
-  top's M8 and M9 mesh, fed from the chip's bumps directly above.
-- We assumed that each rail's bumps lie on their own 50 um grid, with the
-  VDD and VSS grids offset by 25 um in both directions and 16 um pads. A
-  different bump plan needs a new IR check.
-- Static IR drop is at most 3% per rail from the bumps to the cells, split as
-  1% for the slice and 2% for the top. The chip's own drop above the bumps is
-  outside this budget.
-- Each SRAM is taken at 3 mW at one access per cycle (estimate, typical-only
-  SRAM model).
+The block has one supply, VDD and VSS, with no switched or retained domain.
+Its supply pins are the M9 straps of the top's mesh. The top's grid has
+followpins on M1 and M2, M5 and M6 straps in the strips, M7 straps over the
+whole die, and 2.0 um M8 and M9 straps of each net every 6.25 um, VDD and VSS
+alternating. The slices' supply pins are their own M6 straps, which the top's
+M7 straps cross.
 
-Hand-off views
---------------
+We assumed a bump plan in which each rail has its own 50 um grid, offset by
+25 um from the other rail's in both directions, with 16 um pads:
 
-``make handoff`` builds these views from a clean checkout and collects them
-in ``build/handoff``.
+- VDD bumps centred at x = 25 + 50i and y = 25 + 50j um from the die's lower
+  left corner, 48 of them,
+- VSS bumps at x = 50 + 50i and y = 50 + 50j um, 44 of them,
+- each pad over two (VDD) or three (VSS) M9 straps of its net, fed in the IR
+  analysis at three points 6 um apart on each strap (288 VDD and 396 VSS
+  points, ``signoff/comacchio_lb.toml``).
+
+A different bump plan needs a new IR check. Static drop is at most 3% per rail
+from the bumps to the cells. The slice's drop from its M6 pins adds to the
+top's drop to those pins, so the limit is shared as 1% (6.3 mV at 0.63 V) for
+the slice and 2% (12.6 mV) for the top. The chip's own drop above the bumps
+is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - static drop, VDD and VSS
+     - power on the workload
+     - run
+   * - slice
+     - 1%
+     - 0.50% (3.1 mV) and 0.48% (3.05 mV)
+     - 28.4 mW, 25.4 mW of it in the four SRAMs
+     - ``signoff_r8``
+   * - top, slices and SRAMs included
+     - 2%
+     - 1.51% (9.5 mV) and 1.64% (10.3 mV), worst at ``u_slice3``
+     - 139.3 mW, 132.6 mW of it in the slices and map SRAMs
+     - ``signoff_top_r5``
+
+Adding each level's worst, VDD drops at most 2.01% and VSS 2.12% from the
+bumps, inside the 3% (``runs/power_ir.rst``).
+
+The power is at SS on the bench's sustained workload at 1.19 Gpps, with
+activity from a simulation without cell delays, so glitch power is left out.
+Every figure in this table is an estimate, since each SRAM is taken at 3 mW at
+one access per cycle on a typical-only model.
+
+Estimates
+---------
+
+The SRAM ``fakeram_256x128`` has only a typical timing view and no layout. The
+following figures rest on it and are estimates wherever they appear:
+
+- every path that starts or ends at an SRAM, at both levels and in flat
+  timing, timed with a 10% derate on the SRAM, among them the 240 ps read and
+  the 55 ps input setup and hold,
+- the early SRAM clocks, 54 to 73 ps before the slice registers' mean
+  (``route_r5``) and 56 to 80 ps before the top registers' mean (``top_r2``),
+- the power and IR drop figures above.
+
+The number of sessions that a slice learns reliably comes from the reference
+model (Capacity in the specification) and is an estimate too.
+
+Hand-off
+--------
+
+The block is handed over as the views below, with the pin plan and budgets in
+these notes. ``make handoff`` is the target that collects them into
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -176,42 +589,112 @@ in ``build/handoff``.
      - notes
    * - GDS
      - top, slice
-     - the top's GDS refers to ``lb_slice`` and the SRAMs by name, and the
-       slice's GDS goes beside it
+     - the top's GDS holds the slice's layout, and the SRAM cells are empty
    * - LEF abstract
-     - top, slice
-     - pins, obstructions and supply pins
+     - slice, and the top's own
+     - pins, supply pins and obstructions
    * - Liberty
+     - slice at SS, TT and FF, top at SS and FF
+     - one corner a session, from the routed layout with propagated clocks
+   * - gate netlist
      - top, slice
-     - one file per corner, SS and FF, each written in a session of its own;
-       the slice's view has no driver on ``clk``, and the top's arcs include
-       the ``BUFx4`` that its SDC puts on ``clk``
-   * - netlist
-     - top, slice
-     - Verilog
+     - Verilog, with the scan chains
    * - SPEF
      - top, slice
-     - one file serves both corners, since ASAP7 has one set of RC rules
+     - extracted from the final database, one file for all corners since
+       ASAP7 has one set of RC rules
    * - SDC
      - top, slice
-     - one file per mode, ``func`` and ``shift``
+     - one file for each mode, ``func`` and ``shift``
+   * - flat timing reports
+     - the assembly
+     - ``make flat-timing``: each mode and corner, and every slice port path
+       against its budgets
 
-The flat timing reports (``make flat-timing``), the pin plan in the LEF and
-the budgets in these notes go with the views.
+The slice's views serve ECOs at the top and flat timing. The slice's Liberty
+view carries one delay per arc, near its latest path, so hold on paths from
+the slices' outputs must be judged by flat timing (see below).
 
-Estimates
----------
+Known limits and open misses
+----------------------------
 
-The following figures rest on models that are not final and are marked as
-estimates wherever they appear:
+The one listed miss (``signoff/pending``):
 
-- SRAM timing, from a typical-only model with a 10% derate: the 240 ps read,
-  the 55 ps setup and hold, and the early SRAM clock offsets.
-- SRAM power at 3 mW each, and every IR drop figure that depends on it.
-- The cell counts, the slice outline and the die size, until the first
-  synthesis and floorplan are recorded in ``runs/``.
-- The number of sessions that a slice learns reliably, from the reference
-  model.
-- The block's power, until the workload run gives its activity.
+- The slice's final utilization is 55.2% against the planned 52 ± 3%
+  (``signoff_r8``, ``make check-physical-lb_slice``). About 4,600 hold
+  buffers, a fifth of the slice's cells, account for most of the excess. The
+  project's own check fails on it, so ``make signoff`` fails there.
 
-Measured figures are in the README's table of targets and in ``runs/``.
+Other limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - figure
+     - record
+   * - The slices' timing views carry one delay per arc, near the latest
+       path, so timing through them sees slice data late and can pass hold
+       that flat timing misses. The top's hold stage times the slices' arcs
+       early (0.80) in its own session and repaired those paths.
+     - −10.1 ps at FF on five paths in ``flat_r4``, +14.5 ps on the worst of
+       them in ``flat_r5``
+     - ``runs/top_r5.rst``
+   * - The ECO stages of both levels read the constraints before the
+       extracted wires, so their port budgets hang from another reference
+       register than sign-off's.
+     - the slice's worst setup moved by 5.7 ps
+     - ``runs/slice_r8.rst``
+   * - Long clock trees. Every port register needs tens of picoseconds of
+       hold buffering against the 5% derates, and the chip's tree must meet
+       the insertion delay above.
+     - slice registers 363 ps behind its pin, top registers 589 ps behind
+       ``clk`` at SS
+     - ``runs/top_r2.rst``, ``signoff_top_r5``
+   * - Detailed routing of the top is slow, because the tree stage's hold
+       buffers crowd the west strip beside the header pins. A hold margin of
+       20 ps at global route did not converge.
+     - 29 iterations and 105 minutes in ``top_r2``, and a stop at 17,411
+       violations with the 20 ps margin
+     - ``runs/top_r2.rst``
+   * - Several stages' stamps predate later edits of their scripts, so a
+       rebuild runs them again. The hold stage, run again with the committed
+       scripts, wrote the same database. The slow-wire and repeater stages
+       were not run again.
+     - 
+     - ``runs/top_r3.rst``, ``runs/top_r5.rst``
+   * - ``make signoff`` has not been run end to end from a clean checkout.
+       Its pieces ran one by one.
+     - 
+     - ``runs/``
+   * - The locked size limits are twice the planned sizes. The size check
+       passes against either.
+     - 48,000 cells for the slice, 32,000 for the top
+     - ``signoff/*.limits.toml``
+   * - The project's physical check reads no clock arrival at gated
+       registers in ``shift``, where the clock gates' test enable is held at
+       1, and reports their slew only.
+     - 2,909 of 3,280 top and 4,589 of 5,045 slice clock pins
+     - ``make check-physical-*``
+   * - Mutant survivors, each noted as a weak test or as equivalent at the
+       ports. Both levels meet the bars.
+     - top 92, 93, 96 and 105, slice 11, 19, 31, 94 and 103
+     - ``signoff_top_r5``, ``signoff_r8``
+   * - DRC runs on a sample of windows, and markers in rules that stock
+       blocks of the kit also break are not judged.
+     - top 252 of 1,260 windows and 153,131 markers in 15 rules, slice 45 of
+       225 windows, 18,596 markers in 12 rules
+     - ``signoff_top_r5``, ``signoff_r8``
+   * - The SRAM has no layout in the kit, so its cells are empty in both
+       levels' GDS, and the chip's stream must take the SRAM layout from the
+       memory's provider.
+     - 19 SRAMs
+     - ``runs/route_r3.rst``
+   * - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+       the cells' pins and extracts no device, and the SRAMs are black boxes.
+     - 
+     - ``signoff_top_r5``, ``signoff_r8``
+
+The slice directed testbench (``tb/lb_slice_tb.sv``) has no recorded run on
+the frozen RTL. The block's testbench, which runs through all four slices,
+passes on the RTL and on both levels' final netlists.

@@ -723,36 +723,112 @@ Sizes
    :header-rows: 1
 
    * - level
-     - estimate
+     - planned
+     - synthesized
      - make-up
    * - slice
      - 24,000 cells, 4 SRAMs
-     - stash at about 300 cells a slot, compares, insert engine, used bits,
-       SRAM ports
+     - 23,957 cells, 5,045 flip-flops, at ``STASH_DEPTH`` 21
+     - stash, compares, insert engine, used bits, SRAM ports
    * - top logic
-     - 16,000 cells, 3 SRAMs
-     - header and parser pipeline, hashes, map path, AHB slave, counters
+     - 12,700 cells, 3 SRAMs (16,000 before the first synthesis)
+     - 12,685 cells, 3,403 flip-flops
+     - header and parser pipeline, hashes, dispatch, map path, return
+       merge, AHB slave, counters
    * - all
-     - 4 x 24,000 + 16,000 = 112,000 cells, 19 SRAMs
+     - 4 x 24,000 + 12,700 = 108,700 cells, 19 SRAMs
+     - 4 x 23,957 + 12,685 = 108,513 cells
      - four slices and the top
 
-A count of the planned slice logic gives only 11,000 to 13,000 cells at 16
-stash slots. The used bits add 1,024 flip-flops and their row decoding, which
-that count did not include. The first synthesis decides.
+The counts are of the synthesized netlist of each level, without the SRAMs
+and the slices. The slice's figure is that of ``route_r5``
+(``runs/route_r5.rst``) and the top's that of the sign-off runs since
+``top_r2`` (``runs/signoff.csv``).
 
-``STASH_DEPTH`` moves the size most. Each slot adds about 300 cells to a slice
-and four times that to the total, so the range of 8 to 24 moves a slice by
-about 16 x 300 = 4,800 cells. A depth above 16 adds a level to the stash
-search.
+Slice
+~~~~~
+
+A count of the planned slice logic gave only 11,000 to 13,000 cells at 16
+stash slots, and the used bits, 1,024 flip-flops with their row decoding, were
+not in it. The first synthesis (``runs/first_synthesis.rst``) put the slice
+near 20,000 cells before the stash, and measured about 400 cells a stash slot
+(20,266 cells at 12 slots, 25,233 at 24) against the 300 that we had assumed.
+
+``STASH_DEPTH`` moves the size most. The range of 8 to 24 moves a slice by
+about 16 x 400 = 6,400 cells and the total by four times that. A depth above
+16 adds a level to the stash search.
 
 - Cells are counted at the first synthesis.
 - ``STASH_DEPTH`` is then set within 8 to 24 to come nearest 24,000 slice
   cells.
-- If the slice is still off 24,000 with the depth set, the planned size is
-  corrected and the gap recorded. The design is neither padded nor cut.
+- If a level is still off its planned size with the depth set, the planned
+  size is corrected and the gap recorded. The design is neither padded nor
+  cut.
 
-The depth chosen and the cell counts of both levels are recorded in
-``runs/first_synthesis.rst``.
+``STASH_DEPTH = 21`` gave 23,824 cells, 176 short of 24,000. Later RTL
+changes, last a reset register for each used-bit group (``route_r5``), brought
+the slice to 23,957 cells. The planned 24,000 stands.
+
+Top
+~~~
+
+The top's 16,000 was an estimate with no count of the planned logic behind it.
+The top synthesizes at 12,685 cells and 1,847 um² (``synth_cells.txt`` of the
+top), 3,315 cells or 21% under that estimate, with every unit of the plan in
+it. We therefore plan the top logic at 12,700 cells and the block at 108,700,
+and record the gap here.
+
+The synthesis report accounts for the cells as follows:
+
+- 3,403 flip-flops and 45 clock gates,
+- 2,082 inverters and 797 buffers,
+- 6,357 other gates, fewer than two for each flip-flop, 898 of them XOR and
+  XNOR gates.
+
+The top is a register pipeline with shallow logic between its stages, and its
+widest data narrows after the first one. The flip-flops of each unit, from the
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - contents
+   * - header input
+     - 430
+     - the header bits that the parser reads, handle, valid
+   * - parser, three stages
+     - 717
+     - 288-bit GTP-U window and outer addresses, then inner fields, then the
+       96-bit key
+   * - dispatch
+     - 478
+     - one request register for each slice (4 x 96 key bits, buckets)
+   * - map path
+     - 639
+     - one 128-bit port row for each map SRAM, write data, address, roles
+   * - return merge and result
+     - 160
+     - handle delay line, return and output registers
+   * - counters
+     - 737
+     - 20 counters of 32 bits, event and read registers
+   * - AHB slave and core registers
+     - 230
+     - SCRATCH, read data, handshake payload, configuration
+   * - resets and slice ready
+     - 12
+     - reset synchronizers, slice reset copies, ``slice_ready_q``
+
+The 512-bit window is registered once. Synthesis removes the input registers
+of the 99 header bits that the parser never reads, which the sign-off
+configuration lists as unread inputs, and each parser stage keeps only what the
+next one needs. Between the registers the logic is shallow, with 6,357 gates
+for 3,403 flip-flops. Mapping to the kit's cells also came in below our
+estimates in the slice, where a stash slot took 400 to 600 cells against the
+750 generic cells that Yosys counts before mapping
+(``runs/first_synthesis.rst``).
 
 RTL freeze
 ----------
