@@ -45,13 +45,14 @@ SHIFT_SDC_comacchio_lb ?= constraints/comacchio_lb_shift.sdc
 LEFS_comacchio_lb      := $(CELL_LEFS) $(ABSTRACT)/lb_slice.lef
 LIBS_SLOW_comacchio_lb := $(call corner_libs,SS) $(ABSTRACT)/lb_slice_slow.lib
 LIBS_FAST_comacchio_lb := $(call corner_libs,FF) $(ABSTRACT)/lb_slice_fast.lib
+EARLY_VIEWS_comacchio_lb := $(ABSTRACT)/lb_slice_slow_early.lib $(ABSTRACT)/lb_slice_fast_early.lib
 
 # Environment of every OpenROAD stage of a level
 stage_env = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   RESULT_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1)) \
   TECH_LEF=$(TECH_LEF) "CELL_LEFS=$(LEFS_$(1))" \
   "LIBS_SLOW=$(LIBS_SLOW_$(1))" "LIBS_FAST=$(LIBS_FAST_$(1))" \
-  "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+  "DONT_USE_CELLS=$(DONT_USE_CELLS)" "EARLY_VIEWS=$(EARLY_VIEWS_$(1))"
 
 stage_dirs = @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/stamps
 
@@ -90,7 +91,7 @@ floorplan-%:
 	$(call stage_dirs,$*)
 	@$(STAGE) --name floorplan-$* \
 	  --stamp $(BUILD)/$*/stamps/floorplan --log $(BUILD)/$*/logs/floorplan.log \
-	  --inputs $(BUILD)/$*/1_synth.v $(SDC_$*) $(filter $(BUILD)/%,$(LEFS_$*) $(LIBS_SLOW_$*) $(LIBS_FAST_$*)) \
+	  --inputs $(BUILD)/$*/1_synth.v $(SDC_$*) $(filter $(BUILD)/%,$(LEFS_$*) $(LIBS_SLOW_$*) $(LIBS_FAST_$*) $(EARLY_VIEWS_$*)) \
 	    flow/scripts/libraries.tcl flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
 	    flow/$*/floorplan.tcl \
 	  --outputs $(BUILD)/$*/2_floorplan.odb \
@@ -253,22 +254,21 @@ abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice: abstrac
 	@$(STAGE) --name abstract-$*-lb_slice \
 	  --stamp $(BUILD)/lb_slice/stamps/abstract_$* --log $(BUILD)/lb_slice/logs/abstract_$*.log \
 	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
-	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
+	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_$*_early.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
 	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(if $(filter fast,$*),$(LIBS_FAST_lb_slice),$(call corner_libs,TT)))" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # TOP VIEWS
-# The top's SDC drives its clock port, so these arcs include that driver.
-abstract-comacchio_lb: abstract-slow-comacchio_lb abstract-fast-comacchio_lb
+abstract-comacchio_lb: abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio_lb
 
-abstract-slow-comacchio_lb abstract-fast-comacchio_lb: abstract-%-comacchio_lb: final-comacchio_lb
+abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio_lb: abstract-%-comacchio_lb: final-comacchio_lb
 	@$(STAGE) --name abstract-$*-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/abstract_$* --log $(BUILD)/comacchio_lb/logs/abstract_$*.log \
 	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
-	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib \
-	  -- $(call stage_env,comacchio_lb) VIEW_CORNER=$* \
-	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_comacchio_lb),$(LIBS_FAST_comacchio_lb))" \
+	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*_early.lib \
+	  -- $(call stage_env,comacchio_lb) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
+	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_comacchio_lb),$(if $(filter fast,$*),$(LIBS_FAST_comacchio_lb),$(call corner_libs,TT) $(ABSTRACT)/lb_slice_typical.lib))" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI
@@ -304,15 +304,8 @@ check-floorplan: $(if $(findstring 4_1_global,$(FLOORPLAN_DB)),gpl-lb_slice,plac
 # The model's tests, the bench and mutants at both levels through sign-off, the slice
 # through global placement with its own checks, and the constraints of both
 # levels held to their limits before routing.
-ci:
-	$(PYTHON) -m pytest -q model/tests
-	signoff run signoff/lb_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_lb_slice
-	signoff run signoff/comacchio_lb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_comacchio_lb
-	$(MAKE) ci-flow
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/lb_slice/4_1_global.odb
-	$(MAKE) synth-comacchio_lb
-	signoff run signoff/lb_slice.toml --early $(BUILD)/lb_slice/4_1_global.odb --out $(BUILD)/signoff/early_lb_slice
-	signoff run signoff/comacchio_lb.toml --early $(BUILD)/comacchio_lb/1_synth.v --out $(BUILD)/signoff/early_comacchio_lb
+# The landing checks (ci.mk)
+include ci.mk
 
 # PICTURES
 # The committed pictures in runs/ are made from the placements' and the final
@@ -327,21 +320,8 @@ pictures: place-comacchio_lb final-comacchio_lb
 	convert $(BUILD)/lb_slice/reports/final.png -resize 420x -colors 32 runs/lb_slice_final.png
 	convert $(BUILD)/comacchio_lb/reports/final.png -resize 240x -colors 32 runs/comacchio_lb_final.png
 
-# HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC of both levels, and the slice's LEF abstract and
-# Liberty views, collected in one folder for chip integration.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: final-comacchio_lb abstract-lb_slice abstract-comacchio_lb
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lb_slice $(HANDOFF)/comacchio_lb
-	cp $(BUILD)/lb_slice/final.gds $(BUILD)/lb_slice/final.v $(BUILD)/lb_slice/final.spef \
-	  $(ABSTRACT)/lb_slice.lef $(ABSTRACT)/lb_slice_slow.lib $(ABSTRACT)/lb_slice_fast.lib \
-	  $(SDC_lb_slice) $(SHIFT_SDC_lb_slice) $(HANDOFF)/lb_slice/
-	cp $(BUILD)/comacchio_lb/final.gds $(BUILD)/comacchio_lb/final.v $(BUILD)/comacchio_lb/final.spef \
-	  $(BUILD)/comacchio_lb/abstract/comacchio_lb.lef $(BUILD)/comacchio_lb/abstract/comacchio_lb_slow.lib \
-	  $(BUILD)/comacchio_lb/abstract/comacchio_lb_fast.lib $(SDC_comacchio_lb) $(SHIFT_SDC_comacchio_lb) $(HANDOFF)/comacchio_lb/
-	@ls -l $(HANDOFF)/*
+# HAND-OFF VIEWS (handoff.mk)
+include handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, then the project's own

@@ -17,7 +17,11 @@ set_case_analysis 0 [get_ports scan_en] ;# scan shift is off, so every flip-flop
 set_case_analysis 0 [get_ports test_mode] ;# the reset synchronizers, not the raw reset pins, drive the logic
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Left out while the flow writes the top's timing views (LB_TIMING_VIEWS),
+# since write_timing_model would fold each driver into the arcs
+if {![info exists ::env(LB_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # PORT BUDGETS

@@ -15,14 +15,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_case_analysis 0 [get_ports scan_en] ;# scan shift is off, so every flip-flop takes its functional input
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 4.0 [all_outputs]
-
-# write_timing_model folds the clock port's driver into every arc of the view.
-# The flow sets LB_TIMING_VIEWS while it writes the views, and sign-off never does.
+# write_timing_model folds a port's driver into the arcs of the view: the
+# clock's into every arc, an input's into its setup and hold. The top then
+# times its own drivers again, so the views are written without any. The flow
+# sets LB_TIMING_VIEWS while it writes them, and sign-off never does.
 if {![info exists ::env(LB_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
+set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
 # Each slice port path has 840 ps. The top takes 440 ps outside the slice and

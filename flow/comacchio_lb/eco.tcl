@@ -19,10 +19,6 @@ source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 set eco_output $::env(RESULT_DIR)/$::env(ECO_OUTPUT)
 read_db $::env(RESULT_DIR)/$::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -50,6 +46,13 @@ puts "ECO: renamed $renamed nets that shared an instance's name"
 # The routed top as it stands, for the clock edits' measures
 set spef_file ${eco_output}_before.spef
 source $::env(FLOW_DIR)/scripts/extraction.tcl
+
+# The constraints after the wires, as sign-off reads them, so that the port
+# budgets hang from the same register (at_mean_arrival)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 proc report_state {title} {
   puts "ECO $title"

@@ -35,3 +35,73 @@ write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULT_DIR)/abstract/$::env(LEVEL).lef
 }
+
+# EARLY VIEW
+# write_timing_model keeps one clock-to-output delay an arc, from the latest
+# path, so a top timed by it reads hold on the block's outputs optimistic.
+# The early view is the same model with each of those arcs moved to the
+# earliest path, measured as the model is, without derates or loads. The top
+# reads it for hold (-min) and the first view for setup (-max).
+unset_timing_derate
+set_load 0 [all_outputs]
+# A path is read before the next search, which frees it
+proc port_arrival {port edge delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -${edge}_to $port] 0]
+  if {$path eq ""} { return "" }
+  get_property [lindex [get_property $path points] end] arrival
+}
+set shifts {}
+foreach port [get_ports -filter "direction == output"] {
+  foreach edge {rise fall} {
+    set late [port_arrival $port $edge max]
+    set early [port_arrival $port $edge min]
+    if {$late eq "" && $early eq ""} {
+      dict set shifts [get_name $port] $edge untimed
+    } elseif {$late eq "" || $early eq ""} {
+      error "[get_name $port] ($edge) has a path in one analysis only"
+    } else {
+      dict set shifts [get_name $port] $edge [expr {$early - $late}]
+    }
+  }
+}
+
+set model $::env(RESULT_DIR)/abstract/$::env(LEVEL)_$corner.lib
+set in [open $model]
+set lines [split [read $in] "\n"]
+close $in
+set out [open [file rootname $model]_early.lib w]
+set pin ""
+set arc ""
+set table ""
+set moved 0
+foreach line $lines {
+  if {[regexp {^library \(([^)]+)\)} $line -> name]} {
+    set line "library (${name}_early) \{"
+  }
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} { set arc "" }
+  if {[regexp {^\s*timing\(\)} $line]} { set arc "" }
+  regexp {timing_type : (\w+)} $line -> arc
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table]} {}
+  if {$arc eq "rising_edge" && $table in {cell_rise cell_fall} && [regexp {^\s*values\(} $line]} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $shifts $pin $edge]} { error "no paths to $pin ($edge) for the early view" }
+    if {![regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
+      error "unexpected table in $model: $line"
+    }
+    set shift [dict get $shifts $pin $edge]
+    if {$shift eq "untimed"} {
+      # A port that the constraints leave untimed (a false path) keeps its delay
+      puts "Early view: $pin $edge kept, no timed path"
+      puts $out $line
+      continue
+    }
+    set values [join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]
+    set line "$head$values$tail"
+    incr moved
+    puts [format "Early view: %s %s moved %.1f ps" $pin $edge $shift]
+  }
+  puts $out $line
+}
+close $out
+if {$moved == 0} { error "the early view moved no arc" }
+puts "Early view at $corner: $moved clock-to-output tables moved"

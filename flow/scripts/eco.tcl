@@ -1,16 +1,20 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $::env(RESULT_DIR)/6_route_unfilled.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set spef_file $::env(RESULT_DIR)/6_route.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
+
+# The wires before the constraints, as sign-off reads them: the port budgets
+# hang from the register whose clock arrives nearest the mean
+# (at_mean_arrival), which moves with the clock wires.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-set spef_file $::env(RESULT_DIR)/6_route.spef
-source $::env(FLOW_DIR)/scripts/extraction.tcl
 set block [ord::get_db_block]
 
 # INPUT HOLD BUFFERS

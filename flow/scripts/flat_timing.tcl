@@ -139,8 +139,13 @@ if {[catch {read_sdc $::env(FLAT_SDC)} error]} { stop "read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # set_load in the SDC is not seen on nets already annotated, so the top's
-# SPEF, which holds every port net, is read again
+# SPEF, which holds every port net, is read again. The slices' SPEF follow
+# it again, since the top's alone drops the slice's half of every boundary net
+# (a slice's clock input read 18 ps early at FF).
 if {[catch {read_spef $::env(TOP_SPEF)} error]} { stop "read_spef $::env(TOP_SPEF) again: $error" }
+foreach slice $slices {
+  if {[catch {read_spef -path $slice $::env(SLICE_SPEF)} error]} { stop "read_spef -path $slice again: $error" }
+}
 
 # SESSION SLACK
 set setup_wns [worst_slack -max]

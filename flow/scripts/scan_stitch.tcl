@@ -92,10 +92,34 @@ foreach clock [dict keys $flops_by_clock] {
 }
 
 # The scan flops of each clock are cut into vertical stripes of equal count,
-# one a chain, west to east. A chain walks its stripe in narrow columns, north
-# and south in turn, so it starts and ends at the south edge beside its ports.
-# SDFH has only QN, so each stage inverts.
+# one a chain, west to east. Within its stripe a chain takes the flops of one
+# clock gate after another, since each hop between gated branches pays their
+# skew in hold buffers (four fifths of the slice's hold buffers sat on scan
+# inputs when the chains took their stripes by place alone). It walks each
+# group in narrow columns, north and south in turn, so that every group starts
+# and ends at the south edge. SDFH has only QN, so each stage inverts.
 set column_width 6.0
+
+proc serpentine {flops column_width} {
+  set flops [lsort -real -index 0 $flops]
+  set west [lindex $flops 0 0]
+  set width [expr {[lindex $flops end 0] - $west}]
+  set columns [expr {max(1, round($width / $column_width / 2.0)) * 2}]
+  set by_column {}
+  foreach flop $flops {
+    set column [expr {min($columns - 1, int(($columns * ([lindex $flop 0] - $west)) / max($width, 1e-3)))}]
+    dict lappend by_column $column $flop
+  }
+  set order {}
+  foreach column [lsort -integer [dict keys $by_column]] {
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    foreach flop [lsort -real $direction -index 1 [dict get $by_column $column]] {
+      lappend order [lindex $flop 2]
+    }
+  }
+  return $order
+}
+
 set report [open $::env(RESULT_DIR)/reports/scan_chains.txt w]
 dict for {clock chains} $scan_chains {
   set flops [lsort -real -index 0 [dict get $flops_by_clock $clock]]
@@ -106,20 +130,19 @@ dict for {clock chains} $scan_chains {
     set first [expr {$count * [lsearch $chains $chain] / [llength $chains]}]
     set last [expr {$count * ([lsearch $chains $chain] + 1) / [llength $chains] - 1}]
     set stripe [lrange $flops $first $last]
-    set west [lindex $stripe 0 0]
-    set width [expr {[lindex $stripe end 0] - $west}]
-    set columns [expr {max(1, round($width / $column_width / 2.0)) * 2}]
-    set by_column {}
+    set by_gate {}
     foreach flop $stripe {
-      set column [expr {min($columns - 1, int(($columns * ([lindex $flop 0] - $west)) / max($width, 1e-3)))}]
-      dict lappend by_column $column $flop
+      dict lappend by_gate [[[[lindex $flop 2] findITerm CLK] getNet] getName] $flop
+    }
+    set gates {}
+    dict for {gate members} $by_gate {
+      set total 0.0
+      foreach flop $members { set total [expr {$total + [lindex $flop 0]}] }
+      lappend gates [list [expr {$total / [llength $members]}] $gate]
     }
     set order {}
-    foreach column [lsort -integer [dict keys $by_column]] {
-      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-      foreach flop [lsort -real $direction -index 1 [dict get $by_column $column]] {
-        lappend order [lindex $flop 2]
-      }
+    foreach gate [lsort -real -index 0 $gates] {
+      lappend order {*}[serpentine [dict get $by_gate [lindex $gate 1]] $column_width]
     }
 
     # SCAN INPUT
@@ -162,7 +185,7 @@ dict for {clock chains} $scan_chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
 
-    puts "Scan chain $chain on $clock: [llength $order] flops"
+    puts "Scan chain $chain on $clock: [llength $order] flops behind [dict size $by_gate] clock nets"
     puts $report "chain $chain clock $clock length [llength $order]"
     foreach flop $order {
       puts $report "  [$flop getName]"
