@@ -65,18 +65,34 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 
+# INPUT SLEW LIMITS
+# The block's port budgets hold for the sharp edges of its own constraints'
+# drivers, and neither view limits the slew at an input pin by itself. Both
+# views get a limit, so that the top buffers a long net before the pin: in
+# the first signed-off top, map and configuration nets reached the slices at
+# up to 750 ps and pushed paths past the slices' inside budget.
+set data_slew_limit 60.0
+set clock_slew_limit 50.0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+
 set model $::env(RESULT_DIR)/abstract/$::env(LEVEL)_$corner.lib
 set in [open $model]
 set lines [split [read $in] "\n"]
 close $in
-set out [open [file rootname $model]_early.lib w]
+set late {}
+set early {}
 set pin ""
 set arc ""
 set table ""
 set moved 0
+set limited 0
 foreach line $lines {
+  set early_line $line
   if {[regexp {^library \(([^)]+)\)} $line -> name]} {
-    set line "library (${name}_early) \{"
+    set early_line "library (${name}_early) \{"
   }
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} { set arc "" }
   if {[regexp {^\s*timing\(\)} $line]} { set arc "" }
@@ -92,16 +108,27 @@ foreach line $lines {
     if {$shift eq "untimed"} {
       # A port that the constraints leave untimed (a false path) keeps its delay
       puts "Early view: $pin $edge kept, no timed path"
-      puts $out $line
-      continue
+    } else {
+      set values [join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]
+      set early_line "$head$values$tail"
+      incr moved
+      puts [format "Early view: %s %s moved %.1f ps" $pin $edge $shift]
     }
-    set values [join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]
-    set line "$head$values$tail"
-    incr moved
-    puts [format "Early view: %s %s moved %.1f ps" $pin $edge $shift]
   }
-  puts $out $line
+  lappend late $line
+  lappend early $early_line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {VDD VSS}} {
+    set limit [expr {$pin in $clock_ports ? $clock_slew_limit : $data_slew_limit}]
+    lappend late "${indent}max_transition : $limit;"
+    lappend early "${indent}max_transition : $limit;"
+    incr limited
+  }
 }
-close $out
+foreach {file text} [list $model $late [file rootname $model]_early.lib $early] {
+  set out [open $file w]
+  puts -nonewline $out [join $text "\n"]
+  close $out
+}
 if {$moved == 0} { error "the early view moved no arc" }
 puts "Early view at $corner: $moved clock-to-output tables moved"
+puts "Views at $corner: slew limits on $limited input pins"
