@@ -438,3 +438,69 @@ files the run used.
      - 0 (routing), DRC pass
      - 
      - top_r5.rst
+   * - clean_bb57402
+     - lb_slice
+     - bb57402
+     - clean build from an empty ``build/``, stopped in the slice's detailed route; placement, tree and global route DEFs equal to the signed-off slice's
+     - +2.4 (global route)
+     - 0.0
+     - −11.1 (global route)
+     - 
+     - 
+     - 
+     - clean_bb57402.rst
+   * - hold_T1
+     - lb_slice
+     - 7a312cc (trial scripts)
+     - global route: scan chains by clock gate, hold repair with ``HB4xp67``; 425 hold buffers, hold left unrepaired, not kept
+     - +5.0
+     - 0.0
+     - −36.2
+     - 
+     - 
+     - 4,168 (cells)
+     - hold_buffers.rst
+   * - hold_T2
+     - lb_slice
+     - 7a312cc
+     - global route: scan chains by clock gate; 1,273 hold buffers (5,479 before), 53.1% utilization (54.8%)
+     - +1.3
+     - 0.0
+     - −7.9
+     - 
+     - 
+     - 4,217 (cells)
+     - hold_buffers.rst
+   * - flat_r6
+     - assembly
+     - 4b08a5e
+     - flat timing of ``top_r5`` and ``slice_r8`` with both halves of the boundary nets: FAIL, hold −3.3 ps at FF, 14 slice port paths over budget at SS
+     - +2.0
+     - 0.0
+     - −3.3 (func, FF), +8.4 (shift, FF)
+     - 
+     - 
+     - 
+     - flat_r6.rst
+   * - views_r1
+     - lb_slice, comacchio_lb
+     - 4b08a5e
+     - early views at FF; the top's hold on the 68 slice outputs within −5.8 to +5.9 ps of ``flat_r6`` (late view alone +4.7 to +18.4)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views_r1.rst
+   * - bench_slice_mutants, bench_top_resets
+     - lb_slice, comacchio_lb
+     - f7359bc, 3a86cc7
+     - directed checks for the mutant survivors and the reset clauses, each seen failing on a broken RTL copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_slice_mutants.rst, bench_top_resets.rst

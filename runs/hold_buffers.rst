@@ -1,0 +1,121 @@
+Hold buffers by endpoint class, and the scan order
+==================================================
+
+The signed-off slice (``signoff_r8``) carries 5,476 hold buffers in 30,647
+cells and ends at 55.2% utilization against its 52 +/- 3% outline. The
+signed-off top (``signoff_top_r5``) carries 5,781 in 21,023 cells. We counted
+them by the pin that each chain of hold buffers feeds, and by the pin that
+drives it where the sink says nothing (``scripts/hold_buffers.tcl``, run as
+``HOLD_DB=FILE.odb openroad -no_init -exit scripts/hold_buffers.tcl``).
+
+Signed-off levels
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slice
+     - top
+   * - scan path (chain into an ``SI`` pin)
+     - 4,529
+     - 2,565
+   * - input ports
+     - 505 (``req_*`` 362, ``cfg_*`` 61, ``map_*`` 64, others 18)
+     - 1,656 (``hdr_*`` 1,609, AHB 43, others 4)
+   * - other register inputs
+     - 442
+     - 1,531
+   * - SRAM inputs
+     - 0
+     - 10
+   * - from or into slice pins
+     - 
+     - 19
+   * - total
+     - 5,476 (399 um2)
+     - 5,781 (421 um2)
+
+Four fifths of the slice's hold buffers sit on scan paths. The chains took
+the flops of a stripe by place alone, so nearly every hop went from one
+clock-gate branch to another: 60 gated nets drive the slice's 5,045 flops
+(the 21 stash entries, 32 used-bit groups, four stages, the engine). In the
+functional session, where the ECO also repairs shift paths, a hop between
+branches pays their skew, for example 45 ps from ``key_s3[34]`` under
+``u_gate_s3`` to ``key_s1[25]`` on the ungated tree, which took two
+``BUFx2``. No SRAM input needed a buffer.
+
+Trials at the tree stage and global route
+-----------------------------------------
+
+Both trials ran the slice from the same synthesis in scratch folders at four
+threads, against the clean build of ``bb57402`` at eight (whose placement,
+tree and global route DEFs match the signed-off slice's, see
+``runs/clean_bb57402.rst``).
+
+- ``T1``: the scan chains take one clock gate's flops after another within
+  their stripe (``flow/scripts/scan_stitch.tcl``), and the kit's hold cells
+  (``HB1xp67`` to ``HB4xp67``, which the don't-use list bars) freed for hold
+  repair alone. The repair then takes ``HB4xp67`` only.
+- ``T2``: the scan order alone, hold repair with ``BUFx2`` as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers at the tree stage
+     - hold buffers at global route
+     - of them on scan paths
+     - cells
+     - utilization
+     - setup WNS
+     - hold WNS
+   * - clean ``bb57402``
+     - 4,590
+     - 5,479
+     - 4,505
+     - 30,637
+     - 54.8%
+     - +2.4 ps
+     - -11.1 ps
+   * - ``T1``
+     - 214
+     - 425
+     - 117
+     - 25,605
+     - 52.9%
+     - +5.0 ps
+     - -36.2 ps
+   * - ``T2``
+     - 1,082
+     - 1,273
+     - 139
+     - 26,445
+     - 53.1%
+     - +1.3 ps
+     - -7.9 ps
+
+Utilization is cell and SRAM area over the core (18,517.8 um2) of each
+global-routed database; the project's physical check reads 55.2% for the
+signed-off slice on its own definition. Slack is the global-route stage's own
+report on estimated wires, both corners. The mean register clock arrival at
+the tree stage was 421.0 to 421.2 ps at SS in all three; FF was not read at
+this stage. The scan chains of both trials visit 26 to 58 clock nets each,
+against about 1,260 hops between branches before.
+
+``HB4xp67`` gives about 41 ps at FF and 83 ps at SS for 1.4 times a
+``BUFx2``'s area, and the repair uses one cell type only. It left -25.6 ps
+of hold at the tree stage and -36.2 ps at global route, on port paths whose
+setup cannot take 83 ps at SS, where ``BUFx2`` steps of 24 ps fit. We keep the
+scan order and leave the hold cells barred (commit ``7a312cc`` and later).
+
+Still open
+----------
+
+- The top's header inputs (1,609 buffers) and its other register inputs
+  (1,531) are not addressed. The header input registers sit on a tree about
+  590 ps deep at SS with a 0 ps minimum input delay at the mean arrival, so
+  the 5% derate on the capture clock alone costs about 30 ps of hold. Clocking
+  those registers early, or a shorter top tree, are the candidates.
+- The slice's final utilization with the new scan order is not measured yet:
+  it comes with the clean build of ``7a312cc``.

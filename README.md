@@ -10,65 +10,73 @@ blade into a cuckoo table. The block is a top level, `comacchio_lb`, with a
 hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 `fakeram_256x128`.
 
-![Routed top](runs/comacchio_lb_final.png) ![Routed slice](runs/lb_slice_final.png)
+![Routed top](runs/comacchio_lb_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r5`, commit 8f44022) with its
-four slices in one column, the header and map path in the west strip and the
-return merge in the east strip; and the routed slice
-(140.4 um square, runs `route_r5`, `eco_r1` and `slice_r8`, commit 0a44f27)
-with its four table SRAMs along the north edge.
+The routed top (209.5 x 595.9 um, run `top_r5`, commit 8f44022): four slices
+in one column, the header and map path in the west strip, the return merge in
+the east strip.
 
-**Status.** Both levels are signed off: `signoff run` gives SIGNOFF PASS for
-the slice (27 checks, `signoff_r8`, commit 0a44f27) and for the top
-(29 checks, among them `levels` on the slice's report, `signoff_top_r5`,
-commit 8f44022), with `signoff/pending` empty, and the project's flat timing of
-the assembly closes in both modes at both corners (`flat_r5`). The RTL was
-frozen at commit 8070957 and changed once since, with its reason
-(`doc/spec.rst`, RTL freeze). Both levels are routed to GDS with designed
-clock trees. The last misses closed on the routed databases: the slice by
-threshold swaps and one net routed again (`runs/slice_r8.rst`), the top by
-its slow nets on M6 and M7, hold repair in shift mode and two repeaters at
-the channels' mouths (`runs/top_r4.rst`), and by hold buffers on the paths
-from the slices' outputs, which the slices' timing views had hidden from the
-top's timing and flat timing showed (`runs/top_r5.rst`).
+## Status
+
+The block is **not signed off as a whole**. The sign-off command gives
+SIGNOFF PASS for the routed slice (`signoff_r8`, commit 0a44f27) and top
+(`signoff_top_r5`, commit 8f44022), but the project's flat timing of the
+assembly fails on those databases once it reads both halves of every net
+that crosses a slice's edge (`flat_r6`): hold -3.3 ps at FF into two slice
+inputs, and 14 slice port paths over their budgets at SS. The earlier
+closure (`flat_r5`) came from a flat session that had dropped the slice half
+of those nets.
+
+A clean build of commit 4b08a5e (`make signoff` from an empty `build/`)
+carries the fixes so far: scan chains ordered by clock gate (a fifth of the
+slice's hold buffers instead of all of them), slice views with early arcs and
+input slew limits, ECO stages that read the wires first, and the corrected
+flat timing. It was started and has not finished; no figure below comes from
+it yet. A clean build of bb57402 reproduced the signed-off slice's
+placement, tree and global route exactly before it was stopped
+(`runs/clean_bb57402.rst`).
+
+### Exit criteria
+
+| criterion | status | run, commit |
+|---|---|---|
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build is running | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
+| 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | listed (`flat-timing` report); 14 paths over budget at SS | `flat_r6`, 4b08a5e |
+| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; the weight-change log counts learns and role changes but not yet the packets of old sessions | `tb/run.sh`, 4b08a5e |
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and the
-specification's uncertainty; hold at FF. SRAM-dependent figures rest on the
-SRAM's typical-only model and are estimates.
+specification's uncertainty; hold at FF. SRAM-dependent figures (power, IR
+drop, SRAM clock arrivals) rest on the SRAM's typical-only model and are
+estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `signoff_r6`, 8070957 |
-| latency | fixed, at most 18 cycles | 11 cycles in every run | `signoff_r6`, 8070957 |
-| bench | every run passes | 12 of 12 runs pass, 8.1 s in all | `tb/run.sh`, 8070957 |
+| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e |
+| latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e |
+| bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); with the slice bench as an extra bench, sign-off's bench check passes 15 of 15 items | `tb/run.sh`, 4b08a5e; `signoff --only bench`, f7359bc |
 | coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.2% and 96.7% | sign-off coverage, 8070957 |
-| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20 | sign-off mutants, 8070957; top again on the changed RTL (`rtl_ready`, bc2c44d) |
+| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20; the nine survivors since answered by new checks, an argument or a note (`runs/bench_*.rst`) | sign-off mutants, 8070957 and bc2c44d |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
-| top cells | about 16,000 | 12,685 synthesized | `top_r2`, 117f020 |
-| slice outline | near square, 52% utilization | 140.4 um square; 51.6% placed, 55.2% final | `route_r5`, `eco_r1`, 8070957 |
-| top outline | rectangle, channels at most 12 um | 209.52 x 595.89 um, channels 9.98 um, map SRAMs 1.152 um apart | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 12.0% of final cells; top 4.3% of final cells | `check-physical`, 0a44f27 |
-| scan chains | 4 per slice, 4 + 1 at the top | slice 1,261 to 1,262 flops a chain, all shifted clean; top 4 chains of 819 to 820 on `clk` and 119 on `hclk`; all 21 top chains, 23,576 flops with the slices', shifted clean | `check-scan`, 0a44f27 |
-| slice SRAM clocks | about 60 ps before the registers' mean | 54 to 73 ps | `route_r5`, 7aba0aa |
-| slices' registers against the top's mean | within 60 ps | 11 to 25 ps early at SS, 8 ps early to 1 ps late at FF (flat) | `flat_r5`, 8f44022 |
-| slice routing | no violation | 0 router violations; DRC, LVS and routing pass | `signoff_r8`, 0a44f27 |
-| top routing | no violation | 0 router violations; routing, LVS and DRC pass | `signoff_top_r5`, 8f44022 |
-| slice setup, routed | met | +5.2 ps at SS (sign-off) | `signoff_r8`, 0a44f27 |
-| slice hold, routed | met | +2.4 ps at FF, both modes (sign-off) | `signoff_r8`, 0a44f27 |
-| slice slew, routed | at most 320 ps | worst 306.7 ps (FF) | `signoff_r8`, 0a44f27 |
-| top setup and hold, routed | met | setup +2.0 ps at SS; hold +4.7 ps at FF in both modes (sign-off, slices through their views) | `signoff_top_r5`, 8f44022 |
-| top slew, routed | at most 320 ps | worst 305.2 ps (SS) | `signoff_top_r5`, 8f44022 |
-| top clocks, routed | port register skew at most 42 ps, clock pin slew at most 60 ps (sign-off's bars) | port register skew 28.0 ps (SS), 14.8 ps (TT), 23.5 ps (FF); clock pin slew 55.4 ps at TT | `signoff_top_r5`, 8f44022 |
-| flat timing | closes at both corners in every mode | closes: `func` setup +2.0 ps at SS, hold +0.3 ps at FF; `shift` hold +1.2 ps at FF and +28.4 ps at SS; every slice port path within its budgets (was hold −10.1 ps at FF on slice outputs in `flat_r4`) | `flat_r5`, 8f44022 |
-| power on the workload | | slice 28.4 mW, top level 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r5` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% (VDD), 0.48% (VSS); top 1.51% (VDD) and 1.64% (VSS), at the south slice | `signoff_r8`, `signoff_top_r5` |
-| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, 8070957 and bc2c44d |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS: slice 27 checks, top 29 checks (`levels` on the slice's PASS); figures recorded in `runs/signoff.csv` by the same runs (`--record`) | `signoff_r8` (0a44f27), `signoff_top_r5` (8f44022) |
+| top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
+| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square; 55.2% final (signed off), 53.1% at global route with the new scan order | `eco_r1` 8070957, `hold_T2` 7a312cc |
+| top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `top_r2`, 117f020 |
+| SLVT share | at most 35% | slice 12.0%, top 4.3% of final cells | `check-physical`, 0a44f27 |
+| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4, 23,576 flops, shift clean | `check-scan`, 0a44f27 |
+| setup, routed | met | slice +5.2 ps, top +2.0 ps (sign-off); flat +2.0 ps | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
+| hold, routed | met | slice +2.4 ps, top +4.7 ps (sign-off); flat **-3.3 ps** at FF | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
+| slew | at most 320 ps | slice 306.7 ps, top 305.2 ps (sign-off); slice input pins up to 754 ps at SS, which no check limited | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
+| slices' registers against the top's | within 60 ps | 10 to 27 ps late at SS, 25 to 29 ps late at FF (flat) | `flat_r6` |
+| top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | 28.0 ps (SS); 55.4 ps at TT | `signoff_top_r5`, 8f44022 |
+| routing, DRC, LVS | no violation | pass at both levels | `signoff_r8`, `signoff_top_r5` |
+| power on the workload | | slice 28.4 mW, top 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r5` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50%/0.48%, top 1.51%/1.64% (VDD/VSS) | `signoff_r8`, `signoff_top_r5` |
+| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, bc2c44d |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
-record.
+record. `runs/signoff.csv` holds the figures of `signoff_r8` and
+`signoff_top_r5`.
 
 ## Building and testing
 
@@ -78,7 +86,8 @@ the sign-off command at both levels (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the slice through global placement with its
 constraint, macro and supply checks, the floorplan and scan check (also on a
 database with a pin moved, which it must reject), and `signoff run --early`
-at both levels. It takes about 30 minutes.
+at both levels. The three groups run side by side within 14 threads
+(`ci.mk`); the sequential version took 30 to 34 minutes.
 
 | target | result |
 |---|---|
@@ -87,7 +96,7 @@ at both levels. It takes about 30 minutes.
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (`handoff.mk`) |
 | `tb/run.sh [RUN]` | the bench with the project's own simulation models |
 | `python3 -m pytest -q model/tests` | the reference model's tests |
 
@@ -117,57 +126,33 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 ## Open items
 
-- The slices' timing views carry one delay per arc, near the slice's latest
-  path, so the top's own timing and sign-off's, which read them, see data
-  from a slice late and can pass hold on its outputs that flat timing
-  misses: 10.1 ps on five paths in `flat_r4`. The top's hold stage now times
-  the slices' arcs early (0.80) in its own session and repaired those paths;
-  flat timing is the check that shows such misses (`runs/top_r5.rst`).
-  Views written from the slice's earliest paths would serve the top's hold
-  directly.
-- The slice's and the top's ECO stages (`flow/scripts/eco.tcl`,
-  `flow/comacchio_lb/eco.tcl`) read the constraints before the extracted
-  wires, so their input and output budgets hang from another register than
-  sign-off's (`at_mean_arrival`), which moved the slice's worst setup by
-  5.7 ps (`runs/slice_r8.rst`). The stages added in this round read the
-  wires first.
-- Detailed routing of the top took 29 iterations and 105 minutes to reach
-  zero violations in `top_r2`, against 49 minutes for `top_r1`: 4,121 hold
-  buffers from the tree stage crowd the west strip beside the header pins. A
-  hold margin of 20 ps at global route added 3,366 more there, and routing
-  did not converge (stopped at 17,411 violations); the margin stays at
-  10 ps. The ECO's reroutes, with resistance-aware global routes, took 7 to
-  9 iterations and 16 to 18 minutes each.
-- The clock trees are long: the slice's registers sit 363 ps behind its pin
-  and the top's about 600 ps behind `clk`, so every port register needs tens
-  of picoseconds of hold buffering against the 5% derates. A slice tree
-  without the five delay buffers at its root is the next step there.
-- The slice ends at 55.2% utilization against the planned 52% (the project's
-  own check allows 3 points and fails), mostly from 4,600 hold buffers.
-- The slice's stage stamps predate an edit of the shared tree stage
-  (5822c73) that removed code no level reaches, and one of the final stage
-  (fe65abd) that names its input database, so a rebuild reruns the slice
-  from its tree stage; the top ran with the slice's stages held (`-o
-  abstract-lb_slice`), and the slice's threshold-swap stage with its ECO
-  stage held (`-o eco-lb_slice`). The steps those three stages share moved
-  into `flow/comacchio_lb/eco_procs.tcl` after sign-off, so their stamps
-  predate the committed scripts; the hold stage, run again with them in a
-  scratch folder, wrote the same database (`runs/top_r5.rst`). The top's
-  slow-wire, repeater and hold stages ran with its ECO rounds held (`-o eco1-comacchio_lb`, `-o
-  eco-comacchio_lb`), whose stamps predate comment and refactoring edits
-  of their scripts (`runs/top_r3.rst`). The top's slow-wire and repeater stages
-  ran on the slice views of `eco_r1`, its hold stage and the sign-off on
-  those of `slice_r8`, which differ in timing only.
-- `make signoff` has not been run end to end from a clean checkout; its
-  pieces ran one by one as recorded in `runs/`.
-- The locked limits give `cells = 48000` for the slice and `32000` for the
-  top, twice the requirements' estimates of 24,000 and 16,000. The size check
-  passes against either.
+Each is explained in the record named.
+
+- Flat timing fails on the signed-off databases: hold at FF on the dispatch
+  registers' paths into the slices, which the slices capture about 97 ps
+  later, and 14 port paths over budget at SS (`runs/flat_r6.rst`). The
+  slices sit 25 to 29 ps late against the top's registers at FF; the top
+  trims their clock lines only at its tree stage, on estimated wires.
+- The clean build of 4b08a5e has not finished, so no figure of the changed
+  flow beyond global route of the slice is measured (`runs/hold_buffers.rst`).
+- The slice's utilization (55.2%, own check 52 +/- 3%) stands in
+  `signoff/pending` until the clean build measures it.
+- The top's hold buffers on its header inputs (1,609) and other register
+  inputs (1,531) are not addressed; its trees are long (about 590 ps at SS),
+  so each port register pays about 30 ps of derate on its capture clock
+  (`runs/hold_buffers.rst`).
+- Sign-off reads one Liberty file a corner, the late views, so its top-level
+  hold on the slices' outputs is up to 18 ps optimistic; the project's flat
+  timing covers it (`runs/views_r1.rst`).
+- The hand-off views' own check and `make handoff` are being written; no
+  view has been checked against its database yet.
+- Mutant 96 (a counter's high bit) survives: it first differs after 67
+  million learns. Mutant 93 is argued equivalent at the ports without a
+  proof (`runs/bench_top_resets.rst`).
+- The slice's stash picks its oldest entry with the head position after it
+  has moved; read from the RTL, a lookup in that very cycle with two entries
+  of one key could get the newer blade. No test covers it
+  (`runs/bench_slice_mutants.rst`).
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
-- Mutant survivors: at the top, a walk into a freed row (92), a repeated map
-  request (93), a counter's high bit (96) and a carry read (105); in the
-  slice, the head mask reset (11), the move count (19), one used-bit lane
-  (31) and the two-cycle hold of a written entry (94, 103). Each is noted as
-  a weak test or as equivalent at the ports; both levels meet the bars.
