@@ -96,14 +96,14 @@ run of it on the frozen RTL is recorded.
        top's tree holds the levels' mean arrivals within 60 ps.
      - ``make flat-timing``, both levels' netlists and extracted wires at SS
        and FF in both modes, with every slice port path listed against its
-       budgets. Closed since ``flat_r5`` (``runs/top_r5.rst``), with ``func``
-       setup +2.0 ps at SS and hold +0.3 ps at FF, and ``shift`` hold +1.2 ps
-       at FF. Every slice port path stays within 440 ps outside (worst
-       416 ps) and 250 ps inside (worst 214 ps). The slices' registers come
-       11 to 25 ps before the top's mean at SS and between 8 ps early and
-       1 ps late at FF. ``flat_r1`` to ``flat_r4`` missed, last on hold at FF
-       on slice outputs (−10.1 ps in ``flat_r4``), which the slices' timing
-       views had hidden from the top's own timing.
+       budgets. Open: ``flat_r5`` had closed it, but its session dropped the
+       slice half of every net across a slice's edge. Read with both halves
+       (``flat_r6``, ``runs/flat_r6.rst``), the signed-off databases give
+       ``func`` setup +2.0 ps at SS and hold -3.3 ps at FF, ``shift`` hold
+       +8.4 ps at FF, and 14 slice port paths over their budgets at SS (up to
+       293 ps inside and 470 ps outside). The slices' registers come 10 to
+       27 ps after the top's mean at SS and 25 to 29 ps after it at FF,
+       within the 60 ps that the tree must hold.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case
@@ -221,10 +221,12 @@ run of it on the frozen RTL is recorded.
      - 565 ps of external delay on the slice's ports, so the slice keeps
        250 ps and the 125 ps belongs to neither level.
      - The slice's SDC, which sign-off holds to 565 ps in ``func``
-       (``signoff/lb_slice.toml``), and ``make flat-timing``. Closed since
-       ``flat_r5`` (``runs/top_r5.rst``): no slice pin takes more than
-       214 ps inside (225 ps in ``flat_r1``) or 416 ps outside, and flat
-       timing closes in both modes.
+       (``signoff/lb_slice.toml``), and ``make flat-timing``. The split
+       holds in the slice's SDC, but flat timing (``flat_r6``) finds ten
+       inputs over 250 ps inside, from the top's slow edges at the slice pins
+       (up to 754 ps of slew at SS), and four outputs of ``u_slice3`` over
+       440 ps outside. The slice's views now limit the input slew
+       (``runs/views_r1.rst``); open until a clean build closes flat timing.
    * - 17
      - AGING and INJECT kept in the AHB domain with a copy in the core.
        ``hresetn`` alone returns the AHB copy to its defaults while the slices

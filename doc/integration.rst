@@ -21,7 +21,7 @@ provide at the boundary and what it receives. Unless a figure names another
 run, physical figures come from the routed databases of ``top_r5`` (top,
 commit 8f44022) and ``slice_r8`` (slice, commit 0a44f27), timing figures from
 their sign-off runs ``signoff_top_r5`` and ``signoff_r8``, and flat figures
-from ``flat_r5`` (``runs/top_r5.rst``).
+from ``flat_r6`` (``runs/flat_r6.rst``), which fails on these databases.
 
 Pin plan
 --------
@@ -242,8 +242,8 @@ Inside the block, each slice's clock pin is fed by a repeated line from a
 root buffer beside the ``clk`` port, off the top's main tree, so that the
 slices' registers land near the top registers' mean. A slice's registers sit
 362.7 ps behind its own pin at SS and 207.1 ps at FF (its views, undriven pin,
-``runs/top_r2.rst``). In the assembly they come 11.4 to 24.9 ps before the
-top's mean at SS and between 8.3 ps early and 1.1 ps late at FF, inside the
+``runs/top_r2.rst``). In the assembly they come 10.0 to 27.0 ps after the
+top's mean at SS and 24.7 to 28.6 ps after it at FF (``flat_r6``), inside the
 60 ps that the slice budgets allow.
 
 Budgets
@@ -359,7 +359,7 @@ between the levels' mean clock arrivals, which the top's tree holds within
   these bounds off and judges every slice port path against the period. It
   is the check that counts.
 
-Measured in ``flat_r5``, over the four slices, at SS for the shares and at FF
+Measured in ``flat_r6``, over the four slices, at SS for the shares and at FF
 for hold:
 
 .. list-table::
@@ -370,37 +370,40 @@ for hold:
      - worst inside (of 250 ps)
      - worst hold
    * - ``req_*``
-     - 286 ps
-     - 213 ps
-     - +8.3 ps
+     - 299 ps
+     - 235 ps
+     - -3.3 ps
    * - ``map_*``
-     - 277 ps
-     - 214 ps
-     - +54.8 ps
+     - 400 ps
+     - 293 ps
+     - +68.3 ps
    * - ``cfg_*``
-     - 310 ps
-     - 200 ps
-     - +64.2 ps
+     - 435 ps
+     - 261 ps
+     - +75.8 ps
    * - ``rst_n``
-     - 173 ps
-     - 183 ps
-     - +41.8 ps
+     - 179 ps
+     - 199 ps
+     - +23.1 ps
    * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
-     - 407 ps
-     - 82 ps
-     - +10.3 ps
+     - 464 ps
+     - 68 ps
+     - +34.1 ps
    * - ``rsp_ready``
-     - 310 ps
-     - 170 ps
-     - +39.1 ps
+     - 314 ps
+     - 155 ps
+     - +74.5 ps
    * - ``evt_*``
-     - 416 ps
-     - 113 ps
-     - +80.2 ps
+     - 470 ps
+     - 98 ps
+     - +101.2 ps
 
-Flat timing closes in both modes at both corners: ``func`` setup +2.0 ps at SS
-and hold +0.3 ps at FF, ``shift`` hold +1.2 ps at FF and +28.4 ps at SS. The
-worst ``func`` hold is inside the slices (``u_engine.ram_address[6]``).
+Flat timing does not close on the signed-off databases: ``func`` setup
++2.0 ps at SS, hold -3.3 ps at FF on ``req_key`` inputs of ``u_slice0``,
+``shift`` hold +8.4 ps at FF, and 14 port paths over their budgets at SS. The
+slow ``map_*`` and ``cfg_*`` inputs reach the slice pins with up to 754 ps of
+slew. The slice's views now limit the slew at each input pin to 60 ps (50 ps
+at ``clk``), which a chip or top that drives a slice must meet.
 
 Resets
 ------
@@ -502,7 +505,7 @@ shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
 The chains hold 23,576 flip-flops in all, and the longest takes 1,262 shift
 cycles. Every chain shifted clean in the project's scan simulation on the
 final netlists of ``top_r5`` and ``slice_r8`` (``make check-scan-comacchio_lb``,
-``runs/top_r5.rst``), and flat timing of ``shift`` closes (``flat_r5``). Only
+``runs/top_r5.rst``), and flat timing of ``shift`` passes at both corners, +8.4 ps of hold at FF (``flat_r6``). Only
 ``func`` and ``shift`` are constrained.
 
 Power
@@ -611,19 +614,27 @@ these notes. ``make handoff`` is the target that collects them into
      - ``make flat-timing``: each mode and corner, and every slice port path
        against its budgets
 
-The slice's views serve ECOs at the top and flat timing. The slice's Liberty
-view carries one delay per arc, near its latest path, so hold on paths from
-the slices' outputs must be judged by flat timing (see below).
+The slice's views serve ECOs at the top and flat timing. Each corner has a
+late view (``lb_slice_CORNER.lib``) and an early one
+(``lb_slice_CORNER_early.lib``) whose clock-to-output arcs come from the
+earliest path. Read the late view for setup and the early one for hold
+(``read_liberty -max`` and ``-min``): the top's hold on the slices' outputs
+then reads within 6 ps of flat timing, against up to 18 ps optimistic with the
+late view alone (``runs/views_r1.rst``).
 
 Known limits and open misses
 ----------------------------
 
-The one listed miss (``signoff/pending``):
+The listed misses (``signoff/pending``):
 
+- Flat timing of the signed-off databases fails: hold -3.3 ps at FF and 14
+  slice port paths over their budgets at SS (``runs/flat_r6.rst``).
 - The slice's final utilization is 55.2% against the planned 52 ± 3%
-  (``signoff_r8``, ``make check-physical-lb_slice``). About 4,600 hold
-  buffers, a fifth of the slice's cells, account for most of the excess. The
-  project's own check fails on it, so ``make signoff`` fails there.
+  (``signoff_r8``, ``make check-physical-lb_slice``). 5,476 hold buffers,
+  4,529 of them on scan paths, account for most of the excess; with the scan
+  chains ordered by clock gate the slice reads 53.1% at global route
+  (``runs/hold_buffers.rst``). The project's own check fails on it, so
+  ``make signoff`` fails there.
 
 Other limits:
 
@@ -633,18 +644,6 @@ Other limits:
    * - limit
      - figure
      - record
-   * - The slices' timing views carry one delay per arc, near the latest
-       path, so timing through them sees slice data late and can pass hold
-       that flat timing misses. The top's hold stage times the slices' arcs
-       early (0.80) in its own session and repaired those paths.
-     - −10.1 ps at FF on five paths in ``flat_r4``, +14.5 ps on the worst of
-       them in ``flat_r5``
-     - ``runs/top_r5.rst``
-   * - The ECO stages of both levels read the constraints before the
-       extracted wires, so their port budgets hang from another reference
-       register than sign-off's.
-     - the slice's worst setup moved by 5.7 ps
-     - ``runs/slice_r8.rst``
    * - Long clock trees. Every port register needs tens of picoseconds of
        hold buffering against the 5% derates, and the chip's tree must meet
        the insertion delay above.
@@ -657,16 +656,12 @@ Other limits:
      - 29 iterations and 105 minutes in ``top_r2``, and a stop at 17,411
        violations with the 20 ps margin
      - ``runs/top_r2.rst``
-   * - Several stages' stamps predate later edits of their scripts, so a
-       rebuild runs them again. The hold stage, run again with the committed
-       scripts, wrote the same database. The slow-wire and repeater stages
-       were not run again.
+   * - ``make signoff`` has not finished from a clean checkout. A clean
+       build of the signed-off flow reproduced the slice's placement, tree
+       and global route exactly; the clean build of the changed flow was
+       started and has not finished.
      - 
-     - ``runs/top_r3.rst``, ``runs/top_r5.rst``
-   * - ``make signoff`` has not been run end to end from a clean checkout.
-       Its pieces ran one by one.
-     - 
-     - ``runs/``
+     - ``runs/clean_bb57402.rst``
    * - The locked size limits are twice the planned sizes. The size check
        passes against either.
      - 48,000 cells for the slice, 32,000 for the top
@@ -676,10 +671,11 @@ Other limits:
        1, and reports their slew only.
      - 2,909 of 3,280 top and 4,589 of 5,045 slice clock pins
      - ``make check-physical-*``
-   * - Mutant survivors, each noted as a weak test or as equivalent at the
-       ports. Both levels meet the bars.
-     - top 92, 93, 96 and 105, slice 11, 19, 31, 94 and 103
-     - ``signoff_top_r5``, ``signoff_r8``
+   * - Mutant survivors. New checks kill top 92 and 105 and slice 11, 19,
+       31, 94 and 103; top 93 is argued equivalent at the ports without a
+       proof, and top 96 needs 67 million learns. Both levels meet the bars.
+     - top 93 and 96
+     - ``runs/bench_top_resets.rst``, ``runs/bench_slice_mutants.rst``
    * - DRC runs on a sample of windows, and markers in rules that stock
        blocks of the kit also break are not judged.
      - top 252 of 1,260 windows and 153,131 markers in 15 rules, slice 45 of
@@ -695,6 +691,7 @@ Other limits:
      - 
      - ``signoff_top_r5``, ``signoff_r8``
 
-The slice directed testbench (``tb/lb_slice_tb.sv``) has no recorded run on
-the frozen RTL. The block's testbench, which runs through all four slices,
-passes on the RTL and on both levels' final netlists.
+The slice's own testbench (``tb/lb_slice_tb.sv``) runs in sign-off's bench
+and mutant checks as an extra bench. The block's testbench, which runs
+through all four slices, passes on the RTL and on both levels' final
+netlists.
