@@ -1,5 +1,5 @@
 Top testbench against the mutant survivors and the reset rules, run bench_top_resets
-===================================================================================
+====================================================================================
 
 The top's sign-off run ``signoff_top_r5`` passed its mutant bars with four
 survivors in control logic:
@@ -313,3 +313,97 @@ Not checked
   run.
 - The random starts were run on the RTL only, not on netlists.
 - ``runs/README.rst`` has no row for this run.
+
+Weight change count
+-------------------
+
+The ``weight_change`` run now counts the packets that the third exit
+criterion is about. A session is opened before the change when its first
+result read the maps with the roles from before the SWAP, and its previous
+blade is the blade of that result. Every later result of such a session whose
+map read comes at or after the start of the SWAP's role window is counted.
+That takes in results in flight across the change, misses while the maps
+disagree, hits on the learned entry and every result after RETIRE.
+Exceptions are left out. A counted result on any other blade fails at once,
+and a count of zero fails the run at its end. The RTL is unchanged.
+
+We built the bench as above, once with the true RTL and once with each
+broken copy, and ran the one test:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
+     --top-module comacchio_lb_tb --Mdir B/obj_NAME -o comacchio_lb_tb \
+     RTL/lb_sram_256x128.sv ... RTL/comacchio_lb.sv tb/models/*.sv tb/comacchio_lb_tb.sv
+   B/obj_NAME/comacchio_lb_tb +test=weight_change +seed=2 +period_ns=0.84
+
+On the true RTL the run passes, and the summary line before it is the same as
+with the old bench:
+
+.. code-block:: text
+
+   weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere
+   weight_change: 2384 results, 197 exceptions, 141 learns; unconfirmed learn: 112 hit, 0 missed; aging race: 0 hit, 0 missed, 0 cleared; corrupted misses 0, injection misses 0; role change: 31 old, 27 new
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - first failing line
+   * - learn off
+     - ``assign learn = 1'b0;`` in ``lb_slice``, so no session is learned
+       and an old session follows the new map after RETIRE
+     - ``BENCH FAIL at time 5133240, cycle 6111: handle 05cd of session
+       0453f51d32bfbeb2dd080cd2, opened before the weight change on blade
+       234, came back on blade 89``
+   * - previous read swapped
+     - ``prev_blade`` selected by ``role_cur_6_q`` in ``lb_map_path``, so
+       the maps never disagree
+     - ``BENCH FAIL at time 4164720, cycle 4958: handle 0168 of session
+       fd0624d59e3fddb500000000, opened before the weight change on blade
+       63, came back on blade 213``
+   * - bench copy, count not armed
+     - the line that sets ``change_event`` removed
+     - ``BENCH FAIL at time 6358190, cycle 7569: no packet of a session
+       opened before the weight change was counted``
+
+Both RTL copies stop at ten errors. The old bench failed on them too, with
+``session ... moved from blade 234 to 89`` for the learn and a model mismatch
+for the swapped read, so the new check makes the claim countable rather than
+catching a fault that was missed before. On the bench copy the count line
+reads ``0 packets of 0 sessions``.
+
+All twelve runs pass with the new bench, and each log is the same as before
+apart from the new line. ``tb/run.sh``'s loop, run in B with each build in
+turn at a load average of 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - all twelve before (s)
+     - all twelve after (s)
+   * - 1
+     - 6.3
+     - 6.5
+   * - 2
+     - 7.5
+     - 6.3
+   * - 3
+     - 9.1
+     - 7.2
+
+The ``weight_change`` run itself simulates 6 us in about 0.21 s with either
+bench.
+
+Not checked:
+
+- In this run no packet of an old session reads the maps inside the SWAP's
+  window, because only exception probes are sent there, so the clause for
+  results in flight across the change is defined but not exercised. Sending
+  old sessions there would need the model to know whether each such packet
+  learned, which its visible result does not show.
+- Only seed 2 was run. The sign-off's bench, gate-level, coverage and mutant
+  checks were not run.
