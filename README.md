@@ -42,7 +42,7 @@ placement, tree and global route exactly before it was stopped
 |---|---|---|
 | 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build is running | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
 | 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | listed (`flat-timing` report); 14 paths over budget at SS | `flat_r6`, 4b08a5e |
-| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, this commit |
+| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2 |
 
 ## Targets and results
 
@@ -87,7 +87,9 @@ lock,design,bench,coverage,mutants`), the slice through global placement with it
 constraint, macro and supply checks, the floorplan and scan check (also on a
 database with a pin moved, which it must reject), and `signoff run --early`
 at both levels. The three groups run side by side within 14 threads
-(`ci.mk`); the sequential version took 30 to 34 minutes.
+(`ci.mk`): `.ci/run` on a fresh clone of 63692c8 with an empty `HOME` passed
+in 14 minutes, with an eight-thread place-and-route run beside it; run one
+after the other, the same steps took 30 to 34 minutes.
 
 | target | result |
 |---|---|
