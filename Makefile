@@ -331,10 +331,11 @@ include handoff.mk
 include checks.mk flat.mk
 
 OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
-  check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases
+  check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases \
+  check-views check-views-case
 
 .PHONY: signoff
-signoff: final-lb_slice abstract-lb_slice final-comacchio_lb
+signoff: final-lb_slice abstract-lb_slice final-comacchio_lb abstract-comacchio_lb
 	@failed=""; \
 	signoff run signoff/lb_slice.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lb_slice || failed="$$failed signoff:lb_slice"; \
 	signoff run signoff/comacchio_lb.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/comacchio_lb || failed="$$failed signoff:comacchio_lb"; \

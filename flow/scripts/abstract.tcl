@@ -9,10 +9,15 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(RESULT_DIR)/final.odb
 set ::clock_tree_built 1
 
-# The SDC leaves the clock port undriven while LB_TIMING_VIEWS is set,
-# because write_timing_model would fold that driver into every arc.
+# The SDC leaves every port undriven while LB_TIMING_VIEWS is set,
+# because write_timing_model would fold a driver into the arcs.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# The outputs go unloaded before the first timing. OpenSTA keeps each port
+# net's parasitics reduced with the load that it first saw, and later
+# changes, write_timing_model's included, do not reach them: with the SDC's
+# 4 fF every clock-to-output arc came 3 to 20 ps late.
+set_load 0 [all_outputs]
 set spef_file $::env(RESULT_DIR)/abstract/$::env(LEVEL)_$corner.spef
 file mkdir $::env(RESULT_DIR)/abstract
 source $::env(FLOW_DIR)/scripts/extraction.tcl
@@ -43,22 +48,16 @@ if {$corner eq "slow"} {
 # earliest path, measured as the model is, without derates or loads. The top
 # reads it for hold (-min) and the first view for setup (-max).
 unset_timing_derate
-set_load 0 [all_outputs]
-# A path is read before the next search, which frees it
-proc port_arrival {port edge delay} {
-  set path [lindex [find_timing_paths -path_delay $delay -${edge}_to $port] 0]
-  if {$path eq ""} { return "" }
-  get_property [lindex [get_property $path points] end] arrival
-}
+# Arrivals at the port, which also reach the outputs that the constraints
+# leave untimed (the top's scan outputs in the functional mode)
 set shifts {}
 foreach port [get_ports -filter "direction == output"] {
+  set pin [sta::find_pin [get_name $port]]
   foreach edge {rise fall} {
-    set late [port_arrival $port $edge max]
-    set early [port_arrival $port $edge min]
-    if {$late eq "" && $early eq ""} {
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
       dict set shifts [get_name $port] $edge untimed
-    } elseif {$late eq "" || $early eq ""} {
-      error "[get_name $port] ($edge) has a path in one analysis only"
     } else {
       dict set shifts [get_name $port] $edge [expr {$early - $late}]
     }
@@ -78,6 +77,17 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
+# INPUTS WITHOUT HOLD
+# write_timing_model gives every input a hold arc, also an asynchronous
+# reset whose hold the constraints cut (the top's rst_n read 363 ps at SS).
+# Those arcs are left out of both views.
+set no_hold {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] in $clock_ports} continue
+  if {![llength [find_timing_paths -path_delay min -from $port]]} { lappend no_hold [get_name $port] }
+}
+puts "Views at $corner: no hold arc on [llength $no_hold] inputs: $no_hold"
+
 set model $::env(RESULT_DIR)/abstract/$::env(LEVEL)_$corner.lib
 set in [open $model]
 set lines [split [read $in] "\n"]
@@ -89,7 +99,17 @@ set arc ""
 set table ""
 set moved 0
 set limited 0
+set dropped 0
+set depth 0
 foreach line $lines {
+  if {$depth == 0 && [regexp {^\s*timing\(\)} $line]} {
+    set block_late {}
+    set block_early {}
+    set depth 0
+    set in_block 1
+  } elseif {$depth == 0} {
+    set in_block 0
+  }
   set early_line $line
   if {[regexp {^library \(([^)]+)\)} $line -> name]} {
     set early_line "library (${name}_early) \{"
@@ -115,6 +135,20 @@ foreach line $lines {
       puts [format "Early view: %s %s moved %.1f ps" $pin $edge $shift]
     }
   }
+  if {$in_block} {
+    lappend block_late $line
+    lappend block_early $early_line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      if {$arc in {hold_rising hold_falling} && $pin in $no_hold} {
+        incr dropped
+      } else {
+        lappend late {*}$block_late
+        lappend early {*}$block_early
+      }
+    }
+    continue
+  }
   lappend late $line
   lappend early $early_line
   if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {VDD VSS}} {
@@ -131,4 +165,5 @@ foreach {file text} [list $model $late [file rootname $model]_early.lib $early] 
 }
 if {$moved == 0} { error "the early view moved no arc" }
 puts "Early view at $corner: $moved clock-to-output tables moved"
-puts "Views at $corner: slew limits on $limited input pins"
+puts "Views at $corner: slew limits on $limited input pins, $dropped hold arcs left out"
+if {$depth != 0} { error "unbalanced braces in $model" }
