@@ -504,3 +504,14 @@ files the run used.
      - 
      - 
      - bench_slice_mutants.rst, bench_top_resets.rst
+   * - handoff_views
+     - lb_slice, comacchio_lb
+     - b3273f8
+     - views against their databases: all clock-to-output arcs 3 to 20 ps late before the fix; slice FF and top SS pass after it; LEF against DEF passes at both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - handoff_views.rst

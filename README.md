@@ -27,20 +27,22 @@ inputs, and 14 slice port paths over their budgets at SS. The earlier
 closure (`flat_r5`) came from a flat session that had dropped the slice half
 of those nets.
 
-A clean build of commit 4b08a5e (`make signoff` from an empty `build/`)
-carries the fixes so far: scan chains ordered by clock gate (a fifth of the
-slice's hold buffers instead of all of them), slice views with early arcs and
-input slew limits, ECO stages that read the wires first, and the corrected
-flat timing. It was started and has not finished; no figure below comes from
-it yet. A clean build of bb57402 reproduced the signed-off slice's
-placement, tree and global route exactly before it was stopped
-(`runs/clean_bb57402.rst`).
+A clean build of commit b3273f8 (`make signoff` from an empty `build/`)
+carries the fixes so far: scan chains ordered by clock gate (1,273 hold
+buffers in the routed slice instead of 5,479, 53.1% utilization), slice views
+with early arcs and input slew limits, checked against their own databases,
+ECO stages that read the wires first, and the corrected flat timing. It was
+started at 13:57 and has not finished; no sign-off figure below comes from
+it. Two earlier clean builds were stopped when a fix landed: bb57402
+reproduced the signed-off slice's placement, tree and global route exactly
+(`runs/clean_bb57402.rst`), and 4b08a5e routed the slice with the new scan
+order to zero violations before the view fix.
 
 ### Exit criteria
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build is running | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build of b3273f8 is running | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
 | 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | listed (`flat-timing` report); 14 paths over budget at SS | `flat_r6`, 4b08a5e |
 | 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2 |
 
@@ -60,7 +62,7 @@ estimates.
 | mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20; the nine survivors since answered by new checks, an argument or a note (`runs/bench_*.rst`) | sign-off mutants, 8070957 and bc2c44d |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
 | top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
-| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square; 55.2% final (signed off), 53.1% at global route with the new scan order | `eco_r1` 8070957, `hold_T2` 7a312cc |
+| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 55.2% final (signed off), 53.1% routed with the new scan order | `eco_r1` 8070957, clean build 4b08a5e (route) |
 | top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `top_r2`, 117f020 |
 | SLVT share | at most 35% | slice 12.0%, top 4.3% of final cells | `check-physical`, 0a44f27 |
 | scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4, 23,576 flops, shift clean | `check-scan`, 0a44f27 |
@@ -98,6 +100,7 @@ after the other, the same steps took 30 to 34 minutes.
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
+| `make check-views`, `check-views-case` | each level's Liberty views against its own database's timing at SS, TT and FF, its LEF against its DEF, and the check on a view with one arc changed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (`handoff.mk`) |
 | `tb/run.sh [RUN]` | the bench with the project's own simulation models |
 | `python3 -m pytest -q model/tests` | the reference model's tests |
@@ -146,8 +149,9 @@ Each is explained in the record named.
 - Sign-off reads one Liberty file a corner, the late views, so its top-level
   hold on the slices' outputs is up to 18 ps optimistic; the project's flat
   timing covers it (`runs/views_r1.rst`).
-- The hand-off views' own check and `make handoff` are being written; no
-  view has been checked against its database yet.
+- `make check-views` passed on fresh slice FF and top SS views of the
+  signed-off databases only; the other corners and `make handoff` with its
+  prerequisites run in the clean build (`runs/handoff_views.rst`).
 - Mutant 96 (a counter's high bit) survives: it first differs after 67
   million learns. Mutant 93 is argued equivalent at the ports without a
   proof (`runs/bench_top_resets.rst`).
