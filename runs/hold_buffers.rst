@@ -117,5 +117,9 @@ Still open
   590 ps deep at SS with a 0 ps minimum input delay at the mean arrival, so
   the 5% derate on the capture clock alone costs about 30 ps of hold. Clocking
   those registers early, or a shorter top tree, are the candidates.
-- The slice's final utilization with the new scan order is not measured yet:
-  it comes with the clean build of ``7a312cc``.
+- The clean build of ``4b08a5e`` routed the slice with the new scan order to
+  zero router violations in 1,950 s, with the same 1,273 hold buffers and
+  53.1% utilization as ``T2`` at global route (the tree stage gave the same
+  1,082 buffers at eight threads as at four). It was stopped in its ECO
+  stage when the view fix landed, so the final utilization comes with the
+  clean build of ``b3273f8``.

@@ -58,8 +58,8 @@ estimates.
 | throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e |
 | latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e |
 | bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); with the slice bench as an extra bench, sign-off's bench check passes 15 of 15 items | `tb/run.sh`, 4b08a5e; `signoff --only bench`, f7359bc |
-| coverage | 90% lines and branches | top 99.1% and 98.5%; slice 98.2% and 96.7% | sign-off coverage, 8070957 |
-| mutants | 85% general, 70% control | top 30/30 and 16/20; slice 27/30 and 18/20; the nine survivors since answered by new checks, an argument or a note (`runs/bench_*.rst`) | sign-off mutants, 8070957 and bc2c44d |
+| coverage | 90% lines and branches | top 99.1% and 98.5%; slice 99.0% and 97.5% (with its own bench) | `make ci` on a fresh clone of 63692c8 |
+| mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8 |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
 | top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 55.2% final (signed off), 53.1% routed with the new scan order | `eco_r1` 8070957, clean build 4b08a5e (route) |
