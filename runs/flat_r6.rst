@@ -92,13 +92,18 @@ Not done
 - The slices sit 25 to 29 ps late against the top's registers at FF, and 10
   to 27 ps at SS. The top's tree trims each slice's clock line at the tree
   stage on estimated wires and is not trimmed again after routing.
-- On the failing path the slice's capture register ``key_s1[28]`` sits
-  26 ps after the slice's own mean at FF (371.8 against 345.7 ps), and the
-  top's dispatch register 46 ps before the top's mean (274.5 against
-  320.5 ps). The slice's input carries six ``BUFx2`` of hold (about 67 ps at
-  FF), which leave 2 ps of setup at SS. Unlike the top, the slice's tree stage
-  aligns no port register to its mean; doing so, and clocking the dispatch
-  registers at the top's mean, are the next steps for these paths.
+- On the failing path the top's dispatch register launches 46 ps before the
+  top's mean at FF (274.5 against 320.5 ps), and the slice's input carries six
+  ``BUFx2`` of hold (about 67 ps at FF), which leave 2 ps of setup at SS. In
+  the slice alone the ``key_s1`` registers sit at the slice's mean at FF
+  (+0.1 ps on average, +12.4 ps at most) and 18.7 ps before it at SS, so the
+  padding comes from the slice's budget, which lets an input change at the
+  slice's mean clock edge (minimum input delay 0), not from a late register.
+  The top's tree aligns only its own port registers, not the registers that
+  face the slices. Next steps: a minimum input delay in the slice's budget
+  that the top guarantees (its clock-to-output and wire, about 40 ps at FF,
+  with the dispatch registers at the top's mean), which frees about three
+  buffers of each slice input and their setup at SS.
 - No check guards against a reading order that loses a boundary net's half
   again; the case under ``tests/cases`` covers only a slice SPEF read under
   the wrong instance.
