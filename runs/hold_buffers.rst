@@ -109,6 +109,31 @@ of hold at the tree stage and -36.2 ps at global route, on port paths whose
 setup cannot take 83 ps at SS, where ``BUFx2`` steps of 24 ps fit. We keep the
 scan order and leave the hold cells barred (commit ``7a312cc`` and later).
 
+Two more trials on the request inputs
+-------------------------------------
+
+After the scan order, the slice's request inputs keep three to six hold
+buffers each (408 on ``req_*``), which leave the top's dispatch paths 2 ps of
+setup at SS (``runs/flat_r6.rst``). Both trials started from ``T2``'s
+placement and are not kept in the flow.
+
+- ``T3``: a minimum input delay of 40 ps on the slice's west inputs, in a
+  scratch copy of the SDC. The tree stage inserted 660 hold buffers (``T2``:
+  1,082) and global route ended at 1,088 (1,273), setup +5.6 ps and hold
+  +10.0 ps (+1.3 and -7.9), 53.0% utilization. The request inputs still took
+  393 buffers. On ``req_key[28]`` the register ``key_s1[28]`` hangs on
+  ``clkbuf_leaf_0_clk_regs``, 104.5 ps of leaf delay at FF on estimated
+  wires, 72 ps after the reference register that the budget counts from, so
+  the budget's minimum delay is not what pads these inputs.
+- ``T4``: the top's procedure that moves port registers to the mean, run on
+  the slice's tree. It started with 70 of 168 port registers outside 20 ps of
+  the mean (worst 39.7 ps) and ended after three rounds with 143 outside
+  (worst 51.4 ps): the changes that each group kept moved the others. It was
+  stopped before global route.
+
+The request registers' leaf is the cause to work on: a leaf of its own for
+them, placed by the registers, is the next trial.
+
 Still open
 ----------
 
