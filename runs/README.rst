@@ -515,3 +515,25 @@ files the run used.
      - 
      - 
      - handoff_views.rst
+   * - hold_T3
+     - lb_slice
+     - 7541c6a (scratch SDC)
+     - global route with a 40 ps minimum input delay on the west inputs: 1,088 hold buffers, request inputs still 393; not kept
+     - +5.6
+     - 0.0
+     - +10.0
+     - 
+     - 
+     - 4,204 (cells)
+     - hold_buffers.rst
+   * - hold_T4
+     - lb_slice
+     - 7541c6a (trial scripts)
+     - tree stage with the top's port-register procedure: 143 of 168 port registers outside 20 ps after three rounds (70 before); stopped, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hold_buffers.rst

@@ -140,6 +140,10 @@ Each is explained in the record named.
   trims their clock lines only at its tree stage, on estimated wires.
 - The clean build of 4b08a5e has not finished, so no figure of the changed
   flow beyond global route of the slice is measured (`runs/hold_buffers.rst`).
+- The slice's request inputs keep three to six hold buffers each: their
+  registers hang on a slow leaf, 72 ps after the reference register at FF on
+  estimated wires. Neither a 40 ps minimum input delay nor the top's
+  port-register procedure removed them (`runs/hold_buffers.rst`).
 - The slice's utilization (55.2%, own check 52 +/- 3%) stands in
   `signoff/pending` until the clean build measures it.
 - The top's hold buffers on its header inputs (1,609) and other register
