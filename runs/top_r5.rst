@@ -93,3 +93,19 @@ Result of that run: the same 13 hold buffers at the same places, detailed
 routing 43 and 0 violations as before, and the written database
 (``6_hold_unfilled.odb``) gives a DEF identical to the signed-off stage's,
 apart from its header.
+
+The slow-wire stage's script had been overwritten in that commit (12,906
+lines of copies of three lines) and was written again on the shared
+procedures (bb57402). Both stages then ran again on the held ECO database of
+this run, in a scratch folder at four threads (``-o eco-comacchio_lb``):
+
+- slow wires: the same 18 nets (16 over the slew limit, 2 on failing paths),
+  the same 7 shift-mode hold buffers (``hold11216`` to ``hold11222``) and the
+  same nets to route; the log lines that name nets and buffers match the
+  signed-off stage's line for line;
+- repeaters: the same two nets (``net11032``, ``net10119``) and the same two
+  ``BUFx6f`` repeaters at (23.5, 297.8) and (189.6, 297.8) um; the four nets
+  routed again are the same, listed in another order.
+
+The stages' routed databases were not compared, since the thread count
+differs from the signed-off run.
