@@ -597,8 +597,11 @@ these notes. ``make handoff`` is the target that collects them into
      - slice, and the top's own
      - pins, supply pins and obstructions
    * - Liberty
-     - slice at SS, TT and FF, top at SS and FF
-     - one corner a session, from the routed layout with propagated clocks
+     - slice and top, each at SS, TT and FF, late and early
+     - one corner a session, from the routed layout with propagated clocks,
+       no port driver and no output load; every input pin has a slew limit
+       (60 ps, 50 ps on clocks); ``make check-views`` compares each view
+       with its own layout's timing within 1 ps
    * - gate netlist
      - top, slice
      - Verilog, with the scan chains
