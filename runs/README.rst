@@ -537,3 +537,14 @@ files the run used.
      - 
      - 
      - hold_buffers.rst
+   * - clean_b3273f8
+     - lb_slice
+     - b3273f8
+     - clean build: slice to GDS and views; its sign-off passes every design check (record refreshed with ``--record``); top in global route when written
+     - +5.9
+     - 0.0
+     - +3.7
+     - 
+     - 0
+     - 4,207 (cells)
+     - clean_b3273f8.rst

@@ -145,6 +145,8 @@ Still open
 - The clean build of ``4b08a5e`` routed the slice with the new scan order to
   zero router violations in 1,950 s, with the same 1,273 hold buffers and
   53.1% utilization as ``T2`` at global route (the tree stage gave the same
-  1,082 buffers at eight threads as at four). It was stopped in its ECO
-  stage when the view fix landed, so the final utilization comes with the
-  clean build of ``b3273f8``.
+  1,082 buffers at eight threads as at four).
+- The clean build of ``b3273f8`` took the slice to GDS: 1,092 hold buffers
+  (139 on scan paths, 408 on the request inputs), 26,283 cells and 53.5%
+  utilization by the project's physical check, which now passes
+  (``runs/clean_b3273f8.rst``).

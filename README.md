@@ -28,15 +28,17 @@ closure (`flat_r5`) came from a flat session that had dropped the slice half
 of those nets.
 
 A clean build of commit b3273f8 (`make signoff` from an empty `build/`)
-carries the fixes so far: scan chains ordered by clock gate (1,273 hold
-buffers in the routed slice instead of 5,479, 53.1% utilization), slice views
-with early arcs and input slew limits, checked against their own databases,
-ECO stages that read the wires first, and the corrected flat timing. It was
-started at 13:57 and has not finished; no sign-off figure below comes from
-it. Two earlier clean builds were stopped when a fix landed: bb57402
+carries the fixes so far: scan chains ordered by clock gate, slice views with
+early arcs and input slew limits, checked against their own databases, ECO
+stages that read the wires first, and the corrected flat timing. Its slice
+reached GDS at 15:27 and passes every sign-off check (setup +5.9 ps, hold
++3.7 ps, 53.5% utilization with 1,092 hold buffers instead of 5,476,
+`runs/clean_b3273f8.rst`); the top was in global route when this was
+written, so the top's sign-off and flat timing of the new assembly have not
+run. Two earlier clean builds were stopped when a fix landed: bb57402
 reproduced the signed-off slice's placement, tree and global route exactly
-(`runs/clean_bb57402.rst`), and 4b08a5e routed the slice with the new scan
-order to zero violations before the view fix.
+(`runs/clean_bb57402.rst`), and 4b08a5e routed the new slice before the view
+fix.
 
 ### Exit criteria
 
@@ -62,12 +64,12 @@ estimates.
 | mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8 |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
 | top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
-| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 55.2% final (signed off), 53.1% routed with the new scan order | `eco_r1` 8070957, clean build 4b08a5e (route) |
+| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final (55.2% in `signoff_r8`) | clean build b3273f8 |
 | top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `top_r2`, 117f020 |
 | SLVT share | at most 35% | slice 12.0%, top 4.3% of final cells | `check-physical`, 0a44f27 |
 | scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4, 23,576 flops, shift clean | `check-scan`, 0a44f27 |
-| setup, routed | met | slice +5.2 ps, top +2.0 ps (sign-off); flat +2.0 ps | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
-| hold, routed | met | slice +2.4 ps, top +4.7 ps (sign-off); flat **-3.3 ps** at FF | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
+| setup, routed | met | slice +5.9 ps (clean build); top +2.0 ps (sign-off); flat +2.0 ps on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
+| hold, routed | met | slice +3.7 ps (clean build); top +4.7 ps (sign-off); flat **-3.3 ps** at FF on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
 | slew | at most 320 ps | slice 306.7 ps, top 305.2 ps (sign-off); slice input pins up to 754 ps at SS, which no check limited | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
 | slices' registers against the top's | within 60 ps | 10 to 27 ps late at SS, 25 to 29 ps late at FF (flat) | `flat_r6` |
 | top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | 28.0 ps (SS); 55.4 ps at TT | `signoff_top_r5`, 8f44022 |
@@ -138,14 +140,14 @@ Each is explained in the record named.
   later, and 14 port paths over budget at SS (`runs/flat_r6.rst`). The
   slices sit 25 to 29 ps late against the top's registers at FF; the top
   trims their clock lines only at its tree stage, on estimated wires.
-- The clean build of 4b08a5e has not finished, so no figure of the changed
-  flow beyond global route of the slice is measured (`runs/hold_buffers.rst`).
+- The clean build of b3273f8 has not finished: the top's figures, its
+  sign-off, flat timing of the new assembly and `make handoff` wait for it
+  (`runs/clean_b3273f8.rst`).
 - The slice's request inputs keep three to six hold buffers each: their
   registers hang on a slow leaf, 72 ps after the reference register at FF on
-  estimated wires. Neither a 40 ps minimum input delay nor the top's
-  port-register procedure removed them (`runs/hold_buffers.rst`).
-- The slice's utilization (55.2%, own check 52 +/- 3%) stands in
-  `signoff/pending` until the clean build measures it.
+  estimated wires (408 buffers in the clean build's slice). Neither a 40 ps
+  minimum input delay nor the top's port-register procedure removed them
+  (`runs/hold_buffers.rst`).
 - The top's hold buffers on its header inputs (1,609) and other register
   inputs (1,531) are not addressed; its trees are long (about 590 ps at SS),
   so each port register pays about 30 ps of derate on its capture clock
