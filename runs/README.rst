@@ -548,3 +548,14 @@ files the run used.
      - 0
      - 4,207 (cells)
      - clean_b3273f8.rst
+   * - signoff_clean_slice
+     - lb_slice
+     - b3273f8
+     - whole sign-off run on the clean build's slice, ``--record``: SIGNOFF PASS, 27 checks
+     - +5.9
+     - 0.0
+     - +3.7
+     - 
+     - 0 (routing), DRC pass
+     - 4,207 (cells)
+     - clean_b3273f8.rst

@@ -23,8 +23,14 @@ a folder of its own (``signoff run signoff/lb_slice.toml -j 6``):
            fail wire_length_um: 3.4298e+05, recorded as 3.2878e+05 (within 6.58e+03)
 
 Every check of the design passed. ``record`` compares the figures with
-``runs/signoff.csv``, which still held ``signoff_r8``'s; the run with
-``--record`` writes them (see below).
+``runs/signoff.csv``, which still held ``signoff_r8``'s. The same run with
+``--record`` (``signoff_clean_slice``) wrote the slice's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -31,9 +31,9 @@ A clean build of commit b3273f8 (`make signoff` from an empty `build/`)
 carries the fixes so far: scan chains ordered by clock gate, slice views with
 early arcs and input slew limits, checked against their own databases, ECO
 stages that read the wires first, and the corrected flat timing. Its slice
-reached GDS at 15:27 and passes every sign-off check (setup +5.9 ps, hold
+reached GDS at 15:27 and gives SIGNOFF PASS (27 checks; setup +5.9 ps, hold
 +3.7 ps, 53.5% utilization with 1,092 hold buffers instead of 5,476,
-`runs/clean_b3273f8.rst`); the top was in global route when this was
+`runs/clean_b3273f8.rst`), its figures now in `runs/signoff.csv`; the top was in global route when this was
 written, so the top's sign-off and flat timing of the new assembly have not
 run. Two earlier clean builds were stopped when a fix landed: bb57402
 reproduced the signed-off slice's placement, tree and global route exactly
@@ -79,8 +79,8 @@ estimates.
 | four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, bc2c44d |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
-record. `runs/signoff.csv` holds the figures of `signoff_r8` and
-`signoff_top_r5`.
+record. `runs/signoff.csv` holds the figures of the clean build's slice
+(b3273f8) and of `signoff_top_r5`.
 
 ## Building and testing
 
