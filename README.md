@@ -33,9 +33,9 @@ early arcs and input slew limits, checked against their own databases, ECO
 stages that read the wires first, and the corrected flat timing. Its slice
 reached GDS at 15:27 and gives SIGNOFF PASS (27 checks; setup +5.9 ps, hold
 +3.7 ps, 53.5% utilization with 1,092 hold buffers instead of 5,476,
-`runs/clean_b3273f8.rst`), its figures now in `runs/signoff.csv`; the top was in global route when this was
-written, so the top's sign-off and flat timing of the new assembly have not
-run. Two earlier clean builds were stopped when a fix landed: bb57402
+`runs/clean_b3273f8.rst`), its figures now in `runs/signoff.csv`. The top
+was in global route when this was written, so the top's sign-off and flat
+timing of the new assembly have not run. Two earlier clean builds were stopped when a fix landed: bb57402
 reproduced the signed-off slice's placement, tree and global route exactly
 (`runs/clean_bb57402.rst`), and 4b08a5e routed the new slice before the view
 fix.
@@ -44,7 +44,7 @@ fix.
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build of b3273f8 is running | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build of b3273f8 is running, its slice with SIGNOFF PASS | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
 | 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | listed (`flat-timing` report); 14 paths over budget at SS | `flat_r6`, 4b08a5e |
 | 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2 |
 
@@ -66,7 +66,7 @@ estimates.
 | top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
 | slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final (55.2% in `signoff_r8`) | clean build b3273f8 |
 | top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 12.0%, top 4.3% of final cells | `check-physical`, 0a44f27 |
+| SLVT share | at most 35% | slice 13.9% (clean build), top 4.3% of final cells | `check-physical`, b3273f8 and 0a44f27 |
 | scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4, 23,576 flops, shift clean | `check-scan`, 0a44f27 |
 | setup, routed | met | slice +5.9 ps (clean build); top +2.0 ps (sign-off); flat +2.0 ps on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
 | hold, routed | met | slice +3.7 ps (clean build); top +4.7 ps (sign-off); flat **-3.3 ps** at FF on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
