@@ -73,10 +73,21 @@ register clock arrival at SS and 221.4 ps at FF, and clock pin slew at most
 The top
 -------
 
-The top started on the slice's views at about 15:30. Its placement repaired
-224 slew violations with 351 buffers, most of them on nets into slice pins
-that the views now limit to 60 ps. Its tree stage inserted 2,141 hold
-buffers (4,121 in ``top_r2``) and ended at setup -33.4 ps and hold -29.4 ps
-on estimated wires, for the later stages to repair. It was in global route
-when this record was written; the rest of the build, flat timing and the
-top's sign-off had not run.
+The top started on the slice's views at about 15:30.
+
+- Placement repaired 224 slew violations with 351 buffers, most of them on
+  nets into slice pins, which the views now limit to 60 ps.
+- The tree stage inserted 2,141 hold buffers (4,121 in ``top_r2``) and ended
+  at setup -33.4 ps and hold -29.4 ps on estimated wires.
+- Global route (499 s) repaired 80 slew violations and inserted 129 hold
+  buffers (661 before), and ended at setup -30.3 ps and hold +9.6 ps on
+  estimated wires.
+- Detailed routing reached 0 violations in 1,321 s (105 minutes in
+  ``top_r2``, 49 in ``top_r1``). The routed top holds 3,161 hold buffers
+  in 18,972 cells (5,781 in 21,023 signed off): 1,349 on header inputs,
+  1,472 on other register inputs, 275 on scan paths.
+
+The first ECO round was running when this record was written. The ECO
+rounds, slow-wire, repeater and hold stages, the top's sign-off, flat timing
+of the new assembly and the own checks have not run; the build continues
+from its stamps.

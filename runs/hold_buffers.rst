@@ -138,7 +138,8 @@ Still open
 ----------
 
 - The top's header inputs (1,609 buffers) and its other register inputs
-  (1,531) are not addressed. The header input registers sit on a tree about
+  (1,531) are not addressed; in the clean build of ``b3273f8`` the routed top
+  holds 1,349 and 1,472 of them, and 275 on scan paths (2,565 before). The header input registers sit on a tree about
   590 ps deep at SS with a 0 ps minimum input delay at the mean arrival, so
   the 5% derate on the capture clock alone costs about 30 ps of hold. Clocking
   those registers early, or a shorter top tree, are the candidates.
