@@ -87,7 +87,12 @@ The top started on the slice's views at about 15:30.
   in 18,972 cells (5,781 in 21,023 signed off): 1,349 on header inputs,
   1,472 on other register inputs, 275 on scan paths.
 
-The first ECO round was running when this record was written. The ECO
-rounds, slow-wire, repeater and hold stages, the top's sign-off, flat timing
-of the new assembly and the own checks have not run; the build continues
-from its stamps.
+- The first ECO round (1,503 s) read setup -57.9 ps and hold -28.3 ps on the
+  extracted wires, changed 652 cells (632 new) and 1,156 nets, and routed
+  the top again to 0 violations; its session read setup -39.5 ps and hold
+  +10.0 ps after the repair, on estimated wires for the changed nets.
+
+The second ECO round was running when this record was written. It, the
+slow-wire, repeater and hold stages, the top's sign-off, flat timing of the
+new assembly and the own checks have not run; the build continues from its
+stamps.

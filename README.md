@@ -35,7 +35,8 @@ reached GDS at 15:27 and gives SIGNOFF PASS (27 checks; setup +5.9 ps, hold
 +3.7 ps, 53.5% utilization with 1,092 hold buffers instead of 5,476,
 `runs/clean_b3273f8.rst`), its figures now in `runs/signoff.csv`. The top
 routed to zero violations in 22 minutes with 3,161 hold buffers (5,781
-before) and was in its first ECO round when this was written, so the top's
+before), finished its first ECO round (setup -39.5 ps after repair on
+estimated wires) and was in its second when this was written, so the top's
 sign-off and flat timing of the new assembly have not run. Two earlier clean builds were stopped when a fix landed: bb57402
 reproduced the signed-off slice's placement, tree and global route exactly
 (`runs/clean_bb57402.rst`), and 4b08a5e routed the new slice before the view
