@@ -246,6 +246,11 @@ final-%:
 	  -- bash -c '$(call stage_env,$*) FINAL_INPUT=$(FINAL_INPUT_$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'
 
+# The libraries of each level's view stage by corner (slow, fast, typical);
+# the view check in handoff.mk times the layout with the same ones
+view_libs_lb_slice = $(if $(filter slow,$(1)),$(LIBS_SLOW_lb_slice),$(if $(filter fast,$(1)),$(LIBS_FAST_lb_slice),$(call corner_libs,TT)))
+view_libs_comacchio_lb = $(if $(filter slow,$(1)),$(LIBS_SLOW_comacchio_lb),$(if $(filter fast,$(1)),$(LIBS_FAST_comacchio_lb),$(call corner_libs,TT) $(ABSTRACT)/lb_slice_typical.lib))
+
 # SLICE VIEWS
 # The typical view serves sign-off's power, IR and size checks at the top.
 abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice
@@ -256,7 +261,7 @@ abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice: abstrac
 	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
 	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_$*_early.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
-	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_lb_slice),$(if $(filter fast,$*),$(LIBS_FAST_lb_slice),$(call corner_libs,TT)))" \
+	    "VIEW_LIBS=$(call view_libs_lb_slice,$*)" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # TOP VIEWS
@@ -268,7 +273,7 @@ abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio
 	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
 	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*_early.lib \
 	  -- $(call stage_env,comacchio_lb) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
-	    "VIEW_LIBS=$(if $(filter slow,$*),$(LIBS_SLOW_comacchio_lb),$(if $(filter fast,$*),$(LIBS_FAST_comacchio_lb),$(call corner_libs,TT) $(ABSTRACT)/lb_slice_typical.lib))" \
+	    "VIEW_LIBS=$(call view_libs_comacchio_lb,$*)" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI

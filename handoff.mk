@@ -75,9 +75,8 @@ VIEW_SPEF_comacchio_lb ?= $(BUILD)/comacchio_lb/final.spef
 VIEW_DEF_lb_slice      ?= $(BUILD)/lb_slice/final.def
 VIEW_DEF_comacchio_lb  ?= $(BUILD)/comacchio_lb/final.def
 
-# The libraries of each view stage, and for the top the slices' early views
-view_libs_lb_slice = $(if $(filter slow,$(1)),$(LIBS_SLOW_lb_slice),$(if $(filter fast,$(1)),$(LIBS_FAST_lb_slice),$(call corner_libs,TT)))
-view_libs_comacchio_lb = $(if $(filter slow,$(1)),$(LIBS_SLOW_comacchio_lb),$(if $(filter fast,$(1)),$(LIBS_FAST_comacchio_lb),$(call corner_libs,TT) $(ABSTRACT)/lb_slice_typical.lib))
+# The view stages' libraries (view_libs_LEVEL in the Makefile), and for the
+# top the slices' early views
 VIEW_EARLY_lb_slice     :=
 VIEW_EARLY_comacchio_lb  = $(ABSTRACT)/lb_slice_$(1)_early.lib
 
