@@ -226,10 +226,15 @@ extracted_stage = @$(STAGE) --name $(1)-comacchio_lb \
 repeat-comacchio_lb: wires-comacchio_lb
 	$(call extracted_stage,repeat,6_wires_unfilled.odb,eco_repeat.tcl,6_repeat.odb)
 
+# Clock gates of late or early port registers hung from the net above
+# that brings them nearest the mean (flow/comacchio_lb/eco_ports.tcl)
+ports-comacchio_lb: repeat-comacchio_lb
+	$(call extracted_stage,ports,6_repeat_unfilled.odb,eco_ports.tcl,6_ports.odb)
+
 # Hold on the paths from the slices' outputs, with the slices' arcs timed
 # early as flat timing reads them (flow/comacchio_lb/eco_hold.tcl)
-hold-comacchio_lb: repeat-comacchio_lb
-	$(call extracted_stage,hold,6_repeat_unfilled.odb,eco_hold.tcl,6_hold.odb)
+hold-comacchio_lb: ports-comacchio_lb
+	$(call extracted_stage,hold,6_ports_unfilled.odb,eco_hold.tcl,6_hold.odb)
 
 # The slice's last routed database comes from the threshold swaps, the
 # top's from the hold stage on the slices' outputs.
@@ -271,9 +276,10 @@ abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio
 	@$(STAGE) --name abstract-$*-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/abstract_$* --log $(BUILD)/comacchio_lb/logs/abstract_$*.log \
 	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
+	    $(ABSTRACT)/lb_slice_$*_early.lib \
 	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*_early.lib \
 	  -- $(call stage_env,comacchio_lb) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
-	    "VIEW_LIBS=$(call view_libs_comacchio_lb,$*)" \
+	    "VIEW_LIBS=$(call view_libs_comacchio_lb,$*)" "VIEW_EARLY_LIBS=$(ABSTRACT)/lb_slice_$*_early.lib" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
 
 # CI

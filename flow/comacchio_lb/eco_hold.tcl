@@ -6,7 +6,7 @@
 # legalized and their nets routed around the other wires.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
-read_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
+read_db $::env(RESULT_DIR)/6_ports_unfilled.odb
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
 

@@ -11,6 +11,14 @@
 # adds least vertical length between driver and loads), every other cell
 # locked. The changed nets are routed again on M6 and M7 around the other
 # wires, as in the slow-wire stage.
+# Scan and scan enable pins of the slices lie on their bottom edges, inside
+# the channels. In the clean build of b3273f8 three such nets of u_slice1
+# reached the slice's pins at up to 85.9 ps at SS (limit 60 ps in the
+# slice's views): the map SRAMs fill the west column up to the slice, so
+# their drivers stand 23 um from the channel's mouth and drive about 95 um
+# of M6 (15 fF). A net whose only far loads are slice pins gets a repeater
+# at the mouth on the driver's side, or at the nearest free row. A BUFx6f
+# there still left 70.8 ps, so the repeaters are BUFx12f.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_wires_unfilled.odb
@@ -23,7 +31,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # The slices' outline: columns west and east of it, channels between them
 set west 1e12
@@ -79,6 +87,7 @@ set count 0
 dict for {name net} $nets {
   set driver ""
   set far {}
+  set slice_pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
@@ -89,16 +98,33 @@ dict for {name net} $nets {
     if {$iterm eq $driver} continue
     lassign [centre $iterm] x y
     if {[column $x] ne $side && [column $x] ne "over"} { lappend far $iterm }
+    if {[[[$iterm getInst] getMaster] getName] eq "lb_slice"} { lappend slice_pins $iterm }
   }
-  if {![llength $far]} { puts "REPEAT: $name does not cross, left"; continue }
-  set far_side [column [lindex [centre [lindex $far 0]] 0]]
-  set ys [lmap iterm $far { lindex [centre $iterm] 1 }]
+  if {[llength $far]} {
+    set far_side [column [lindex [centre [lindex $far 0]] 0]]
+    set ys [lmap iterm $far { lindex [centre $iterm] 1 }]
+    set xs {}
+  } elseif {[llength $slice_pins] && $side ne "over"} {
+    set far $slice_pins
+    set far_side $side
+    set ys [lmap iterm $far { lindex [$iterm getAvgXY] 2 }]
+    set xs [lmap iterm $far { lindex [$iterm getAvgXY] 1 }]
+  } else {
+    puts "REPEAT: $name does not cross and drives no slice pin, left"
+    continue
+  }
   set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set best ""
   foreach channel $channels {
     set cost [expr {abs($dy - $channel) + abs($sink_y - $channel)}]
     if {$best eq "" || $cost < $best_cost} { set best $channel; set best_cost $cost }
   }
+  # Pins on the slices' west or east edge take the repeater beside them
+  set edge [expr {[llength $xs] > 0}]
+  foreach pin_x $xs {
+    if {abs($pin_x - $west) > $dbu && abs($pin_x - $east) > $dbu} { set edge 0 }
+  }
+  if {$edge} { set best $sink_y }
   set x [expr {$far_side eq "east" ? $east + 2 * $dbu : $west - 4 * $dbu}]
   incr count
   set inst_name channel_repeater_$count

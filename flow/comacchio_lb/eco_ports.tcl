@@ -1,0 +1,196 @@
+# PORT REGISTERS BEHIND CLOCK GATES OF THE ROUTED TOP
+# The tree stage brings port registers to the mean leaf net by leaf net, and
+# can hang a late leaf only from buffers below its clock gate. In the clean
+# build of b3273f8 the tree builder had put a 41 ps delay buffer in front of
+# the gate of header quarter 0, and the handle registers' gate hung on a
+# late leaf. Routed, their 144 registers came 46 to 55 ps after the mean at
+# SS, against 42 in sign-off (runs/clean_b3273f8.rst).
+# Here a clock gate whose port registers lie outside the window on average
+# has its clock pin moved onto the net above it, through buffers only, whose
+# arrival brings them nearest the mean, when that lowers their worst offset.
+# The two nets of each move lose their wires and are routed again around
+# the others. Hold is repaired by the next stage.
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
+read_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
+read_spef $::env(RESULT_DIR)/6_ports_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
+set block [ord::get_db_block]
+set port_window 20.0
+
+proc arrival_of {inst pin} {
+  set found [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"]
+  if {$found eq ""} { error "no pin [$inst getName]/$pin" }
+  return [get_property $found arrival_max_rise]
+}
+
+proc net_driver_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+
+# Registers on the paths from and to the header and result ports (the same
+# search as the tree stage's, flow/comacchio_lb/cts.tcl)
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skip {clk hclk rst_n hresetn test_mode scan_en}
+  set found {}
+  foreach direction {INPUT OUTPUT} {
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne $direction || $name in $skip} continue
+      if {[string match scan_* $name] || [string match ahb_* $name]} continue
+      if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach pin [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set master_name [$master getName]
+        if {[string match ICG* $master_name]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$direction eq "INPUT" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+          if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} { lappend queue [$next getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+
+# Mean clock arrival of the top's registers at the slow corner
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# The clock gate above a register, through buffers only, or ""
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [net_driver_inst $net]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc port_report {registers label} {
+  set mean [register_mean]
+  set worst 0.0
+  set outside 0
+  foreach inst $registers {
+    set offset [expr {[arrival_of $inst CLK] - $mean}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+    if {abs($offset) > 42.0} { incr outside }
+  }
+  puts [format "PORTS: %s: mean %.1f ps, worst port register %.1f ps from it, %d of %d over 42 ps" \
+    $label $mean $worst $outside [llength $registers]]
+}
+
+# THE GATES
+set registers [port_registers]
+port_report $registers before
+set mean [register_mean]
+set groups {}
+foreach inst $registers {
+  set gate [gate_above $inst]
+  if {$gate eq ""} continue
+  dict lappend groups [$gate getName] [expr {[arrival_of $inst CLK] - $mean}]
+}
+
+set changed {}
+dict for {name offsets} $groups {
+  set gate [$block findInst $name]
+  set total 0.0
+  foreach offset $offsets { set total [expr {$total + $offset}] }
+  set average [expr {$total / [llength $offsets]}]
+  if {abs($average) <= $port_window} continue
+  set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+
+  # Nets above the gate's clock net, through buffers, at their drivers' output
+  set here [arrival_of $gate CLK]
+  set net [[$gate findITerm CLK] getNet]
+  set best ""
+  set best_worst $worst
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set above [net_driver_inst $net]
+    if {$above eq ""} break
+    set shift [expr {$here - [arrival_of $above Y]}]
+    set candidate [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $shift)} }]]
+    if {$candidate < $best_worst - 1.0} {
+      set best $net
+      set best_worst $candidate
+    }
+  }
+  if {$best eq ""} {
+    puts [format "PORTS: %s, %d port registers %.1f ps from the mean on average, no net above it serves" \
+      $name [llength $offsets] $average]
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  set former [$pin getNet]
+  $pin disconnect
+  $pin connect $best
+  puts [format "PORTS: %s, %d port registers %.1f ps from the mean on average (worst %.1f), moved from %s to %s, worst about %.1f ps" \
+    $name [llength $offsets] $average $worst [$former getName] [$best getName] $best_worst]
+  dict set changed [$former getName] 1
+  dict set changed [$best getName] 1
+}
+
+# ROUTING
+# The changed clock nets routed again on the top's own layers
+if {[dict size $changed]} {
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set unrouted [nets_without_wires]
+  puts "PORTS: nets to route again: [lmap net $unrouted {$net getName}]"
+  route_around $unrouted ports $::signal_layers $::clock_layers
+}
+write_db $::env(RESULT_DIR)/6_ports_unfilled.odb
+
+# FILL
+fill_and_connect
+write_db $::env(RESULT_DIR)/6_ports.odb
+
+# The offsets on the new wires, after the databases are written, since
+# extraction drops the router's patches from the wires in memory
+set spef_file $::env(RESULT_DIR)/6_ports_after.spef
+source $::env(FLOW_DIR)/scripts/extraction.tcl
+port_report $registers after
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
