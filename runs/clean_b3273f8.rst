@@ -92,7 +92,96 @@ The top started on the slice's views at about 15:30.
   the top again to 0 violations; its session read setup -39.5 ps and hold
   +10.0 ps after the repair, on estimated wires for the changed nets.
 
-The second ECO round was running when this record was written. It, the
-slow-wire, repeater and hold stages, the top's sign-off, flat timing of the
-new assembly and the own checks have not run; the build continues from its
-stamps.
+- The second ECO round (1,367 s) and the slow-wire stage (898 s, 17 nets
+  over the slew limit routed again on M6 and M7, 5 shift-mode hold buffers
+  for -22.2 ps on ``hresetn``) brought the top to setup +5.9 ps and hold
+  +3.3 ps on the extracted wires. The repeater stage found three nets still
+  over the slew limit and left them (``does not cross``). The hold stage
+  added nothing. The final stage read setup +5.9 ps and hold +3.3 ps.
+
+The build was resumed at 17:14 after a session stop in the second ECO round,
+from its stamps; no stage was held or forced.
+
+Sign-off and the own checks of the top
+--------------------------------------
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 97 s
+           fail slew/func/SS: 3 pins over; worst u_slice1/scan_in[2] 0.08593 ns (at most 0.06), u_slice1/scan_en 0.07634 ns (at most 0.06)
+   FAIL  clocks       15 of 16 items passed, 382 s
+           fail port_skew/func/SS/clk: 0.052531 ns (at most 0.042), u_header_in.in_handle[5]$_DFF_P_/CLK at 0.6605, mean 0.6079; 144 of 457 port registers over
+   SIGNOFF FAIL comacchio_lb (not signed off): 26 passed; failed: clocks, electrical; ...
+
+Every other check passed, DRC (2,684 s), LVS, IR drop and mutants among
+them. Flat timing of the new assembly passed at both corners in both modes:
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS
+   func   SS          +5.9      +3.3
+   func   FF        +128.3      +4.3
+   shift  SS        +402.3     +29.0
+   shift  FF        +579.3      +4.5
+
+All 676 timed slice port paths stay within their budgets at SS, the nearest
+being ``u_slice3/cfg_inject`` at 439 ps outside (budget 440) and
+``u_slice1/req_key[40]`` at 192 ps inside (budget 250). The slices' mean
+register arrival lies within -16.4 to +6.5 ps of the top's at SS and +6.8 to
++13.9 ps at FF (``flat_r6``: +10 to +27 and +25 to +29). Scan shift at both
+levels, the four-state run, the physical checks, the check cases and the
+slice's views passed. The top's views failed their check at all three
+corners, each on the same 32 arcs:
+
+.. code-block:: text
+
+   FAIL early clock-to-output comacchio_lb fast scan_out[4] rise from clk: view 545.42 layout 531.02 diff +14.40 (u_slice1/clk)
+   VIEWS FAIL: 32 items failed
+
+Causes
+------
+
+- Slew. The three nets feed scan pins on the bottom edge of ``u_slice1``,
+  inside the channel below it. The map SRAMs fill the west column from
+  x = 26.9 to 43.6 um between y = 170.8 and 425.1 um, so the nearest row at
+  that channel ends at x = 24.9 um, and the repair buffers stood there,
+  driving about 95 um of M6 (15 fF, 1.1 kOhm). The slice's views limit
+  every input pin to 60 ps since this commit; the old top had no such limit.
+  The repeater stage took only nets that cross from one column to the
+  other.
+- Port register skew. All 144 registers over the limit sit behind two clock
+  gates of the header input: ``g_quarter[0]``, which the tree builder had
+  put behind a 41 ps delay buffer (``delaybuf_32_clk``), and the handle
+  registers' gate on a late leaf. The tree stage's alignment moves leaf nets
+  and can hang a late leaf only from buffers below its gate, so its pulls
+  were undone (round 1 ended with 144 registers outside 20 ps, worst
+  41.1 ps on estimated wires); routed, they came 46 to 55 ps late.
+- Views. The view stage read the slices' late views alone, so the top's
+  early view took the slices' late clock-to-output on the scan outputs that
+  pass through them. The view check reads the early twins, as the top's own
+  stages do.
+
+Fixes (c83fdf2), each tried in a scratch copy of this build first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - scratch result
+   * - repeater stage: a net whose far loads are slice pins gets a repeater
+       at the channel's mouth on the driver's side or the nearest free row,
+       BUFx12f instead of BUFx6f
+     - BUFx6f: 65.1 and 70.8 ps left; BUFx12f: no pin over the limit,
+       setup +5.9 ps, routed with 0 violations
+   * - new stage ``ports`` after the repeaters: a clock gate whose port
+       registers lie outside 20 ps on average hangs from the net above it
+       (through buffers) that brings them nearest the mean
+     - three gates moved; 0 of 457 port registers over 42 ps (worst
+       -33.8 ps at SS, +30.4 ps at FF, derated), setup +5.8 ps, func hold
+       -5.3 ps before the hold stage, shift hold +7.6 ps (+8.9 before)
+   * - view stage reads the early twins of the slices' views
+       (``VIEW_EARLY_LIBS``)
+     - the slice's views, rebuilt with the changed script, are byte for
+       byte the same, so no top stage reruns on them
+
+The build continues at c83fdf2 in the same folder (``runs/clean_c83fdf2.rst``).
