@@ -96,14 +96,15 @@ run of it on the frozen RTL is recorded.
        top's tree holds the levels' mean arrivals within 60 ps.
      - ``make flat-timing``, both levels' netlists and extracted wires at SS
        and FF in both modes, with every slice port path listed against its
-       budgets. Open: ``flat_r5`` had closed it, but its session dropped the
-       slice half of every net across a slice's edge. Read with both halves
-       (``flat_r6``, ``runs/flat_r6.rst``), the signed-off databases give
-       ``func`` setup +2.0 ps at SS and hold -3.3 ps at FF, ``shift`` hold
-       +8.4 ps at FF, and 14 slice port paths over their budgets at SS (up to
-       293 ps inside and 470 ps outside). The slices' registers come 10 to
-       27 ps after the top's mean at SS and 25 to 29 ps after it at FF,
-       within the 60 ps that the tree must hold.
+       budgets. ``flat_r6`` (``runs/flat_r6.rst``) failed on the databases
+       signed off before the clean build: hold -3.3 ps at FF and 14 paths
+       over their budgets. The clean build of c83fdf2
+       (``runs/clean_c83fdf2.rst``) closes it: ``func`` setup +5.8 ps at SS
+       and hold +2.3 ps at FF, ``shift`` hold +2.4 ps at FF, every slice
+       port path within its budgets (at most 439 ps outside and 192 ps
+       inside). The slices' registers come 15.8 ps before to 7.1 ps after
+       the top's mean at SS and 7.0 to 11.7 ps after it at FF, within the
+       60 ps that the tree must hold.
    * - 7
      - With VDD and VSS bumps alternating at 50 um, each rail's bumps are
        about 71 um apart with one feed point each. Scaled from a measured case
@@ -222,11 +223,12 @@ run of it on the frozen RTL is recorded.
        250 ps and the 125 ps belongs to neither level.
      - The slice's SDC, which sign-off holds to 565 ps in ``func``
        (``signoff/lb_slice.toml``), and ``make flat-timing``. The split
-       holds in the slice's SDC, but flat timing (``flat_r6``) finds ten
-       inputs over 250 ps inside, from the top's slow edges at the slice pins
-       (up to 754 ps of slew at SS), and four outputs of ``u_slice3`` over
-       440 ps outside. The slice's views now limit the input slew
-       (``runs/views_r1.rst``); open until a clean build closes flat timing.
+       holds in the slice's SDC. ``flat_r6`` found ten inputs over 250 ps
+       inside, from the top's slow edges at the slice pins (up to 754 ps of
+       slew at SS), and four outputs of ``u_slice3`` over 440 ps outside.
+       The slice's views now limit the input slew to 60 ps
+       (``runs/views_r1.rst``), and in the clean build of c83fdf2 no path
+       is over either share (``runs/clean_c83fdf2.rst``).
    * - 17
      - AGING and INJECT kept in the AHB domain with a copy in the core.
        ``hresetn`` alone returns the AHB copy to its defaults while the slices

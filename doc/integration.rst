@@ -18,10 +18,9 @@ Ports, registers, reset lengths and the software sequences are defined in the
 interface specification (``doc/interface.rst``), and the design behind them in
 the specification (``doc/spec.rst``). These notes give what the chip must
 provide at the boundary and what it receives. Unless a figure names another
-run, physical figures come from the routed databases of ``top_r5`` (top,
-commit 8f44022) and ``slice_r8`` (slice, commit 0a44f27), timing figures from
-their sign-off runs ``signoff_top_r5`` and ``signoff_r8``, and flat figures
-from ``flat_r6`` (``runs/flat_r6.rst``), which fails on these databases.
+run, physical, timing and flat figures come from the clean build of commit
+c83fdf2, its sign-off runs at both levels and its flat timing
+(``runs/clean_c83fdf2.rst``).
 
 Pin plan
 --------
@@ -203,17 +202,17 @@ Clocks
    * - ``clk``
      - 0.840 ns (1.190 GHz)
      - 10 ns
-     - 589.4 / 417.0 / 320.5 ps
-     - 28.0 / 14.8 / 23.5 ps (limit 42 ps)
+     - 607.4 / 430.5 / 331.5 ps
+     - 27.1 / 14.0 / 28.1 ps (limit 42 ps)
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
      - 10 ns
-     - 148.0 / 103.4 / 78.9 ps
-     - 2.7 / 1.1 / 1.3 ps
+     - 148.5 / 103.7 / 79.1 ps
+     - 3.5 / 1.2 / 1.1 ps
 
 The insertion delay is the mean clock arrival at the level's registers behind
 its clock pin, with the ``BUFx4_ASAP7_75t_R`` of the constraints driving the
-pin (sign-off's clock figures in ``signoff_top_r5``). ``clk`` is the chip's
+pin (sign-off's clock figures in the clean build). ``clk`` is the chip's
 core clock, shared with the MAC's output registers and the traffic manager's
 input registers. ``hclk`` is the clock of the AHB interconnect. The block has
 no divided or generated clocks, and every crossing between the two clocks is
@@ -225,8 +224,8 @@ budgets below, the chip's tree must therefore clock their registers at the
 same time as the block's registers, which means reaching the block's ``clk``
 pin earlier by the insertion delay:
 
-- 589 ps earlier at SS and 321 ps earlier at FF. The chip's tree must track
-  the difference of 269 ps between the corners, or it comes out of the
+- 607 ps earlier at SS and 332 ps earlier at FF. The chip's tree must track
+  the difference of 276 ps between the corners, or it comes out of the
   budgets at one of them.
 - Any remaining skew between the chip's registers and the block's comes out
   of the setup budgets at SS and out of hold at FF. Hold is timed with 0 ps of
@@ -241,9 +240,9 @@ pin earlier by the insertion delay:
 Inside the block, each slice's clock pin is fed by a repeated line from a
 root buffer beside the ``clk`` port, off the top's main tree, so that the
 slices' registers land near the top registers' mean. A slice's registers sit
-362.7 ps behind its own pin at SS and 207.1 ps at FF (its views, undriven pin,
-``runs/top_r2.rst``). In the assembly they come 10.0 to 27.0 ps after the
-top's mean at SS and 24.7 to 28.6 ps after it at FF (``flat_r6``), inside the
+366.1 ps behind its own pin at SS and 208.7 ps at FF (its views, undriven pin).
+In the assembly they come 15.8 ps before to 7.1 ps after the top's mean at SS
+and 7.0 to 11.7 ps after it at FF (flat timing of the clean build), inside the
 60 ps that the slice budgets allow.
 
 Budgets
@@ -301,7 +300,7 @@ again. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with setup at SS
 
 The result registers drive the ``res_*`` pins through one buffer, so the
 traffic manager has its 546 ps for its own logic and setup. At sign-off
-(``signoff_top_r5``) the worst output hold slack is +46.9 ps at FF, on
+(clean build) the worst output hold slack is +46.0 ps at FF, on
 ``ahb_hrdata``.
 
 Table slice
@@ -359,8 +358,8 @@ between the levels' mean clock arrivals, which the top's tree holds within
   these bounds off and judges every slice port path against the period. It
   is the check that counts.
 
-Measured in ``flat_r6``, over the four slices, at SS for the shares and at FF
-for hold:
+Measured by flat timing of the clean build of c83fdf2, over the four slices,
+at SS for the shares and at FF for hold:
 
 .. list-table::
    :header-rows: 1
@@ -370,40 +369,41 @@ for hold:
      - worst inside (of 250 ps)
      - worst hold
    * - ``req_*``
-     - 299 ps
-     - 235 ps
-     - -3.3 ps
+     - 330 ps
+     - 192 ps
+     - +14.5 ps
    * - ``map_*``
-     - 400 ps
-     - 293 ps
-     - +68.3 ps
+     - 388 ps
+     - 190 ps
+     - +51.5 ps
    * - ``cfg_*``
-     - 435 ps
-     - 261 ps
-     - +75.8 ps
+     - 439 ps
+     - 189 ps
+     - +70.2 ps
    * - ``rst_n``
-     - 179 ps
-     - 199 ps
-     - +23.1 ps
+     - 152 ps
+     - 190 ps
+     - +40.1 ps
    * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
-     - 464 ps
-     - 68 ps
-     - +34.1 ps
+     - 427 ps
+     - 108 ps
+     - +2.3 ps
    * - ``rsp_ready``
-     - 314 ps
-     - 155 ps
-     - +74.5 ps
+     - 287 ps
+     - 145 ps
+     - +42.6 ps
    * - ``evt_*``
-     - 470 ps
-     - 98 ps
-     - +101.2 ps
+     - 438 ps
+     - 125 ps
+     - +34.5 ps
 
-Flat timing does not close on the signed-off databases: ``func`` setup
-+2.0 ps at SS, hold -3.3 ps at FF on ``req_key`` inputs of ``u_slice0``,
-``shift`` hold +8.4 ps at FF, and 14 port paths over their budgets at SS. The
-slow ``map_*`` and ``cfg_*`` inputs reach the slice pins with up to 754 ps of
-slew. The slice's views now limit the slew at each input pin to 60 ps (50 ps
-at ``clk``), which a chip or top that drives a slice must meet.
+Flat timing closes on the clean build: ``func`` setup +5.8 ps at SS and hold
++2.3 ps at FF, ``shift`` hold +2.4 ps at FF, and every slice port path within
+its budgets. The ``cfg_*`` and ``evt_*`` paths leave 1 and 2 ps of their
+440 ps outside, because the top's flow holds only each whole path to 715 ps.
+The slice's views limit the slew at each input pin to 60 ps (50 ps at
+``clk``), which a chip or top that drives a slice must meet; the clean build's
+top reaches 58.2 ps at most.
 
 Resets
 ------
@@ -504,9 +504,10 @@ shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
 
 The chains hold 23,576 flip-flops in all, and the longest takes 1,262 shift
 cycles. Every chain shifted clean in the project's scan simulation on the
-final netlists of ``top_r5`` and ``slice_r8`` (``make check-scan-comacchio_lb``,
-``runs/top_r5.rst``), and flat timing of ``shift`` passes at both corners, +8.4 ps of hold at FF (``flat_r6``). Only
-``func`` and ``shift`` are constrained.
+final netlists of the clean build (``make check-scan-comacchio_lb``,
+``runs/clean_c83fdf2.rst``), and flat timing of ``shift`` passes at both
+corners, +2.4 ps of hold at FF. Only ``func`` and ``shift`` are
+constrained.
 
 Power
 -----
@@ -544,16 +545,16 @@ is outside this budget.
      - run
    * - slice
      - 1%
-     - 0.50% (3.1 mV) and 0.48% (3.05 mV)
+     - 0.50% (3.12 mV) and 0.49% (3.06 mV)
      - 28.4 mW, 25.4 mW of it in the four SRAMs
-     - ``signoff_r8``
+     - clean build
    * - top, slices and SRAMs included
      - 2%
      - 1.51% (9.5 mV) and 1.64% (10.3 mV), worst at ``u_slice3``
-     - 139.3 mW, 132.6 mW of it in the slices and map SRAMs
-     - ``signoff_top_r5``
+     - 139.0 mW, most of it in the slices and map SRAMs
+     - clean build
 
-Adding each level's worst, VDD drops at most 2.01% and VSS 2.12% from the
+Adding each level's worst, VDD drops at most 2.00% and VSS 2.12% from the
 bumps, inside the 3% (``runs/power_ir.rst``).
 
 The power is at SS on the bench's sustained workload at 1.19 Gpps, with
@@ -628,14 +629,9 @@ late view alone (``runs/views_r1.rst``).
 Known limits and open misses
 ----------------------------
 
-The listed miss (``signoff/pending``):
-
-- Flat timing of the signed-off databases fails: hold -3.3 ps at FF and 14
-  slice port paths over their budgets at SS (``runs/flat_r6.rst``).
-
-The slice of the clean build of b3273f8 ends at 53.5% utilization, inside
-the planned 52 ± 3%, with 1,092 hold buffers (``runs/clean_b3273f8.rst``);
-the signed-off slice of ``signoff_r8`` read 55.2%.
+``signoff/pending`` is empty. The clean build's slice ends at 53.5%
+utilization, inside the planned 52 ± 3%, with 1,092 hold buffers; the top
+holds 3,852 (``runs/clean_c83fdf2.rst``).
 
 Other limits:
 
@@ -648,21 +644,26 @@ Other limits:
    * - Long clock trees. Every port register needs tens of picoseconds of
        hold buffering against the 5% derates, and the chip's tree must meet
        the insertion delay above.
-     - slice registers 363 ps behind its pin, top registers 589 ps behind
+     - slice registers 366 ps behind its pin, top registers 607 ps behind
        ``clk`` at SS
-     - ``runs/top_r2.rst``, ``signoff_top_r5``
+     - ``runs/top_r2.rst``, ``runs/clean_c83fdf2.rst``
    * - Detailed routing of the top is slow, because the tree stage's hold
        buffers crowd the west strip beside the header pins. A hold margin of
-       20 ps at global route did not converge.
-     - 29 iterations and 105 minutes in ``top_r2``, and a stop at 17,411
-       violations with the 20 ps margin
-     - ``runs/top_r2.rst``
-   * - ``make signoff`` has not finished from a clean checkout. A clean
-       build of the signed-off flow reproduced the slice's placement, tree
-       and global route exactly; the clean build of the changed flow was
-       started and has not finished.
+       20 ps at global route did not converge. With the slice's scan order
+       by clock gate and its early views, the top routed in 22 minutes.
+     - 29 iterations and 105 minutes in ``top_r2``; 1,321 s in the clean
+       build
+     - ``runs/top_r2.rst``, ``runs/clean_b3273f8.rst``
+   * - The clean build's ``make signoff`` ran at c83fdf2 on a build folder
+       started empty at b3273f8. The stages that c83fdf2 leaves unchanged
+       were kept by their content hashes; no run started from an empty
+       folder at c83fdf2 itself.
      - 
-     - ``runs/clean_bb57402.rst``
+     - ``runs/clean_c83fdf2.rst``
+   * - The top's flow holds each slice port path to 715 ps with the slice's
+       views, not its own 440 ps share, which only flat timing judges.
+     - ``cfg_*`` at 439 ps and ``evt_*`` at 438 ps outside
+     - ``runs/clean_c83fdf2.rst``
    * - The locked size limits are twice the planned sizes. The size check
        passes against either.
      - 48,000 cells for the slice, 32,000 for the top
@@ -679,9 +680,9 @@ Other limits:
      - ``runs/bench_top_resets.rst``, ``runs/bench_slice_mutants.rst``
    * - DRC runs on a sample of windows, and markers in rules that stock
        blocks of the kit also break are not judged.
-     - top 252 of 1,260 windows and 153,131 markers in 15 rules, slice 45 of
-       225 windows, 18,596 markers in 12 rules
-     - ``signoff_top_r5``, ``signoff_r8``
+     - top 252 of 1,260 windows and 152,245 markers in 13 rules, slice 45 of
+       225 windows, 18,740 markers in 12 rules
+     - ``runs/clean_c83fdf2.rst``
    * - The SRAM has no layout in the kit, so its cells are empty in both
        levels' GDS, and the chip's stream must take the SRAM layout from the
        memory's provider.
@@ -690,7 +691,7 @@ Other limits:
    * - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
        the cells' pins and extracts no device, and the SRAMs are black boxes.
      - 
-     - ``signoff_top_r5``, ``signoff_r8``
+     - ``runs/clean_c83fdf2.rst``
 
 The slice's own testbench (``tb/lb_slice_tb.sv``) runs in sign-off's bench
 and mutant checks as an extra bench. The block's testbench, which runs

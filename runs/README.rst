@@ -559,3 +559,80 @@ files the run used.
      - 0 (routing), DRC pass
      - 4,207 (cells)
      - clean_b3273f8.rst
+   * - clean_b3273f8_top
+     - comacchio_lb
+     - b3273f8
+     - clean build, top to sign-off: SIGNOFF FAIL on slew at three slice scan pins (85.9 ps, limit 60) and port register skew (52.5 ps, limit 42); flat timing passes in both modes at both corners; the top's views fail their check on 32 scan-output arcs
+     - +5.9
+     - 0.0
+     - +3.3
+     - 0
+     - 0 (routing), DRC pass
+     - 
+     - clean_b3273f8.rst
+   * - repeat_trial
+     - comacchio_lb
+     - b3273f8 + c83fdf2's repeater stage
+     - scratch copy: repeater stage on the clean build's wires; BUFx6f left 65.1 and 70.8 ps at the pins, BUFx12f none over
+     - +5.9
+     - 0.0
+     - +3.3
+     - 
+     - 0
+     - 
+     - clean_b3273f8.rst
+   * - ports_trial
+     - comacchio_lb
+     - b3273f8 + c83fdf2's port stage
+     - scratch copy: three header clock gates moved up their trees; 0 of 457 port registers over 42 ps, shift hold +7.6 ps
+     - +5.8
+     - 0.0
+     - -5.3 (before the hold stage)
+     - 
+     - 0
+     - 
+     - clean_b3273f8.rst
+   * - views_identity
+     - lb_slice
+     - c83fdf2
+     - slice views written again with the changed view stage: all ten files byte for byte the same
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_b3273f8.rst
+   * - top_record_side
+     - comacchio_lb
+     - 8d667c4
+     - sign-off of the clean build's top in a second checkout, beside the build: SIGNOFF FAIL on levels (it started while the slice's own run was being rewritten), so its power and IR figures left the slices out; not used
+     - +5.8
+     - 0.0
+     - +2.3
+     - 
+     - DRC pass
+     - 
+     - clean_c83fdf2.rst
+   * - clean_c83fdf2
+     - lb_slice
+     - c83fdf2
+     - make signoff on the clean build folder: SIGNOFF PASS, 27 checks (``--record``)
+     - +5.9
+     - 0.0
+     - +3.7
+     - 
+     - 0 (routing), DRC pass
+     - 4,207 (cells)
+     - clean_c83fdf2.rst
+   * - clean_c83fdf2
+     - comacchio_lb
+     - c83fdf2
+     - make signoff on the clean build folder: SIGNOFF PASS, 28 checks (``--record``); flat timing passes
+     - +5.8
+     - 0.0
+     - +2.3
+     - 0
+     - 0 (routing), DRC pass
+     - 2,846 (cells)
+     - clean_c83fdf2.rst

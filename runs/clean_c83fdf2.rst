@@ -53,3 +53,155 @@ The port register stage moved three clock gates of the header input:
 Its figures are derated arrivals at SS (sign-off reads 52.5 ps where this
 reads 55.4). Setup stayed at +5.8 ps; hold fell to -5.3 ps at FF on the
 moved registers' paths, which the hold stage repairs next.
+
+The hold stage then added 16 buffers, and the final stage read setup
++5.8 ps and hold +2.2 ps. The routed top holds 19,760 cells with 3,852 hold
+buffers (``scripts/hold_buffers.tcl``): 1,366 on header inputs, 1,955 on
+other register inputs, 416 on scan paths, 46 at the SRAMs, 43 on AHB
+inputs, 25 at the slices' pins and 2 on ``hresetn``.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS lb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS comacchio_lb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - b3273f8
+     - c83fdf2
+   * - setup at SS
+     - +5.9 ps
+     - +5.8 ps
+   * - hold at FF
+     - +3.3 ps
+     - +2.3 ps
+   * - port register skew, SS / TT / FF
+     - 52.5 (fail) / 31.5 / 28.0 ps
+     - 27.1 / 14.0 / 28.1 ps
+   * - slew at the slices' input pins, SS
+     - 85.9 ps (fail, limit 60)
+     - 58.2 ps
+   * - clock pin slew, TT
+     - 51.5 ps
+     - 51.5 ps
+   * - static IR drop, VDD / VSS
+     - 
+     - 1.51% / 1.64%
+   * - power on the workload (estimate)
+     - 139.0 mW
+     - 139.0 mW
+   * - cell area
+     - 
+     - 2,845.9 um2
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+The slice's figures are those of ``runs/clean_b3273f8.rst``; its database
+did not change, and its rows of ``runs/signoff.csv`` were written again with
+the same values.
+
+Flat timing
+-----------
+
+.. code-block:: text
+
+   mode   corner  setup WNS  hold WNS
+   func   SS          +5.8      +2.6
+   func   FF        +127.4      +2.3
+   shift  SS        +402.3     +29.0
+   shift  FF        +579.3      +2.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - worst outside (of 440 ps)
+     - worst inside (of 250 ps)
+     - worst setup, SS
+     - worst hold, FF
+   * - ``req_*``
+     - 330 ps
+     - 192 ps
+     - +206.8 ps
+     - +14.5 ps
+   * - ``map_*``
+     - 388 ps
+     - 190 ps
+     - +149.2 ps
+     - +51.5 ps
+   * - ``cfg_*``
+     - 439 ps
+     - 189 ps
+     - +109.2 ps
+     - +70.2 ps
+   * - ``rst_n``
+     - 152 ps
+     - 190 ps
+     - +388.2 ps
+     - +40.1 ps
+   * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
+     - 427 ps
+     - 108 ps
+     - +198.5 ps
+     - +2.3 ps
+   * - ``rsp_ready``
+     - 287 ps
+     - 145 ps
+     - +298.6 ps
+     - +42.6 ps
+   * - ``evt_*``
+     - 438 ps
+     - 125 ps
+     - +199.9 ps
+     - +34.5 ps
+
+The slices' mean register arrival lies 15.8 ps before to 7.1 ps after the
+top's at SS and 7.0 to 11.7 ps after it at FF. A ``make flat-timing`` run
+on the same databases in a second checkout, at four threads, gave the same
+summaries and the same port tables, line for line.
+
+Weak spots
+----------
+
+- The top's flow holds each slice port path to 715 ps with the slice's
+  views and not its own 440 ps share, so ``cfg_inject`` (439 ps) and the
+  event outputs (438 ps) stand 1 and 2 ps inside the share by chance of the
+  routing.
+- ``func`` hold at FF is +2.3 ps at the top and in flat timing, about the
+  hold stage's 2 ps margin, so a later change to the top has no hold to
+  spend.
+- The port register stage copies the tree stage's port register search
+  rather than sharing it, since moving it into shared code reruns the top
+  from its tree.
+- No run started from an empty build folder at c83fdf2 itself.
+
+Own checks
+----------
+
+The make signoff run ended with ``signoff: all passed``: flat timing and its
+case, ``check-scan`` at both levels (4 of 4 slice chains, 21 of 21 top
+chains, 23,576 flops), the four-state run (0 unknown outputs), the physical
+checks (slice 53.5% with macros and 13.9% SLVT, top 4.1% SLVT), the check
+cases, and ``check-views`` at SS, TT and FF for both levels with its case
+(``runs/handoff_views.rst``).
+
+A stage rerun outside the build
+-------------------------------
+
+``make pictures`` was run at 21:50 in a second checkout whose ``build/`` is a
+link to this build folder. The stamps hold the RTL's absolute paths, so
+synthesis and the floorplan of both levels ran again there (83 s and 181 s,
+44 s each), while the make signoff run was in the top's sign-off. Every
+stage after the floorplan stayed up to date, so the floorplan databases came
+out the same and the netlists differ at most in their source paths. The
+stamps of those four stages now name the second checkout's paths.
+``make handoff`` therefore ran in that second checkout (a clean checkout of
+6e4d39f, whose design and flow files are those of c83fdf2), where only the
+slice's synthesis ran again, its stamp having been lost when a first
+``make handoff`` in this folder was stopped as it began to synthesise.

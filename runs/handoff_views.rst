@@ -186,3 +186,43 @@ Not run
 - views written with ``set_load 0`` moved were checked only for the slice at
   FF and the top at SS;
 - the clock tree path arcs of the clock pins are not compared.
+
+Clean build of c83fdf2
+----------------------
+
+``make check-views`` ran inside ``make signoff`` on the clean build's final
+databases and its own views (``runs/clean_c83fdf2.rst``), every corner of
+both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - arcs compared
+     - failed
+     - largest difference
+   * - slice SS, TT, FF
+     - 1,332 each
+     - 0
+     - under 0.01 ps
+   * - top SS, TT, FF
+     - 4,216 each
+     - 0
+     - under 0.01 ps
+
+.. code-block:: text
+
+   PASS early clock-to-output comacchio_lb fast scan_out[9] rise from clk: view 524.52 layout 524.52 diff -0.00 (u_slice2/clk)
+   VIEWS PASS: 0 items failed
+   PASS obstruction M6: 13632 shapes within (0.085 0.256 138.384 138.201), LEF (0 0 140.4 139.757)
+   VIEWS PASS: 0 items failed
+
+The b3273f8 build of the same flow had failed the top's views at every
+corner on the 32 scan-output arcs that pass through the slices (+8.4 to
++14.8 ps), since its view stage read the slices' late views alone. ``check-views-case`` rejected
+its changed view in the same run:
+
+.. code-block:: text
+
+   FAIL late setup lb_slice fast req_valid rise from clk: view -88.60 layout -108.60 diff +20.00 (valid_s1$_SDFF_PN0_/D)
+   check-views-case: the check rejects the view with one setup arc 20 ps high

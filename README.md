@@ -12,77 +12,73 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png)
 
-The routed top (209.5 x 595.9 um, run `top_r5`, commit 8f44022): four slices
-in one column, the header and map path in the west strip, the return merge in
-the east strip.
+The routed top of the clean build (209.5 x 595.9 um, commit c83fdf2): four
+slices in one column, the header and map path in the west strip, the return
+merge in the east strip.
 
 ## Status
 
-The block is **not signed off as a whole**. The sign-off command gives
-SIGNOFF PASS for the routed slice (`signoff_r8`, commit 0a44f27) and top
-(`signoff_top_r5`, commit 8f44022), but the project's flat timing of the
-assembly fails on those databases once it reads both halves of every net
-that crosses a slice's edge (`flat_r6`): hold -3.3 ps at FF into two slice
-inputs, and 14 slice port paths over their budgets at SS. The earlier
-closure (`flat_r5`) came from a flat session that had dropped the slice half
-of those nets.
+One `make signoff` on a checkout of commit c83fdf2 gives SIGNOFF PASS at
+both levels, and the project's flat timing of the assembly passes at SS and
+FF in `func` and `shift` (`runs/clean_c83fdf2.rst`). Its build folder was
+started empty at commit b3273f8 (`runs/clean_b3273f8.rst`). That build's top
+failed sign-off on three slice pins over their slew limit and on port
+register skew behind two header clock gates, and its top views missed their
+own check; c83fdf2 fixes all three in the top's last stages, and every
+stage whose inputs it left unchanged was kept from the b3273f8 run by its
+content hash. The same run passes every project check: flat timing
+and its case, scan shift through every chain at both levels, the four-state
+run, the physical checks of both levels, the check cases, and both levels'
+views at SS, TT and FF against their databases, with that check's case.
 
-A clean build of commit b3273f8 (`make signoff` from an empty `build/`)
-carries the fixes so far: scan chains ordered by clock gate, slice views with
-early arcs and input slew limits, checked against their own databases, ECO
-stages that read the wires first, and the corrected flat timing. Its slice
-reached GDS at 15:27 and gives SIGNOFF PASS (27 checks; setup +5.9 ps, hold
-+3.7 ps, 53.5% utilization with 1,092 hold buffers instead of 5,476,
-`runs/clean_b3273f8.rst`), its figures now in `runs/signoff.csv`. The top
-routed to zero violations in 22 minutes with 3,161 hold buffers (5,781
-before), finished its first ECO round (setup -39.5 ps after repair on
-estimated wires) and was in its second when this was written, so the top's
-sign-off and flat timing of the new assembly have not run. Two earlier clean builds were stopped when a fix landed: bb57402
-reproduced the signed-off slice's placement, tree and global route exactly
-(`runs/clean_bb57402.rst`), and 4b08a5e routed the new slice before the view
-fix.
+Release 1.0 rests on this build. `signoff run signoff/lb_slice.toml
+--release` gives SIGNOFF PASS (28 checks) on a clean checkout of 6e4d39f,
+whose design and flow files are those of c83fdf2 and whose
+`runs/signoff.csv` holds the build's figures; the top's release run was
+still running when this was written (`runs/clean_c83fdf2.rst`).
 
 ### Exit criteria
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | not met: sign-off passes on the signed-off databases, flat timing fails on them; the clean build of b3273f8 is running, its slice with SIGNOFF PASS | `signoff_r8` 0a44f27, `signoff_top_r5` 8f44022, `flat_r6` 4b08a5e |
-| 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | listed (`flat-timing` report); 14 paths over budget at SS | `flat_r6`, 4b08a5e |
-| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2 |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | met: SIGNOFF PASS at both levels; flat setup +5.8 ps at SS and hold +2.3 ps at FF in `func`, +402.3 and +2.4 ps in `shift` | `clean_c83fdf2`, c83fdf2 |
+| 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | met: 676 timed slice port paths listed (`make flat-timing`), none over its budget and none failing flat; the nearest are 439 ps outside (`cfg_inject`, budget 440) and 192 ps inside (`req_key[40]`, budget 250) | `clean_c83fdf2`, c83fdf2 |
+| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2; sign-off's bench check in `clean_c83fdf2` |
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and the
 specification's uncertainty; hold at FF. SRAM-dependent figures (power, IR
 drop, SRAM clock arrivals) rest on the SRAM's typical-only model and are
-estimates.
+estimates. Unless the row names another run, the figures come from the clean
+build of c83fdf2 (`runs/clean_c83fdf2.rst`) and its sign-off runs, whose
+figures `runs/signoff.csv` holds.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e |
-| latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e |
-| bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); with the slice bench as an extra bench, sign-off's bench check passes 15 of 15 items | `tb/run.sh`, 4b08a5e; `signoff --only bench`, f7359bc |
+| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e; sign-off's bench, c83fdf2 |
+| latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e; sign-off's bench, c83fdf2 |
+| bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); sign-off's bench check passes at both levels | `tb/run.sh`, 4b08a5e; `clean_c83fdf2` |
 | coverage | 90% lines and branches | top 99.1% and 98.5%; slice 99.0% and 97.5% (with its own bench) | `make ci` on a fresh clone of 63692c8 |
-| mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8 |
-| slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21) | `route_r5`, 7aba0aa |
-| top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized | `top_r2`, 117f020 |
-| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final (55.2% in `signoff_r8`) | clean build b3273f8 |
-| top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `top_r2`, 117f020 |
-| SLVT share | at most 35% | slice 13.9% (clean build), top 4.3% of final cells | `check-physical`, b3273f8 and 0a44f27 |
-| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4, 23,576 flops, shift clean | `check-scan`, 0a44f27 |
-| setup, routed | met | slice +5.9 ps (clean build); top +2.0 ps (sign-off); flat +2.0 ps on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
-| hold, routed | met | slice +3.7 ps (clean build); top +4.7 ps (sign-off); flat **-3.3 ps** at FF on the signed-off databases | clean build b3273f8, `signoff_top_r5`, `flat_r6` |
-| slew | at most 320 ps | slice 306.7 ps, top 305.2 ps (sign-off); slice input pins up to 754 ps at SS, which no check limited | `signoff_r8`, `signoff_top_r5`, `flat_r6` |
-| slices' registers against the top's | within 60 ps | 10 to 27 ps late at SS, 25 to 29 ps late at FF (flat) | `flat_r6` |
-| top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | 28.0 ps (SS); 55.4 ps at TT | `signoff_top_r5`, 8f44022 |
-| routing, DRC, LVS | no violation | pass at both levels | `signoff_r8`, `signoff_top_r5` |
-| power on the workload | | slice 28.4 mW, top 139.3 mW with its macros (estimates) | `signoff_r8`, `signoff_top_r5` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50%/0.48%, top 1.51%/1.64% (VDD/VSS) | `signoff_r8`, `signoff_top_r5` |
-| four-state run | no control output unknown after reset | passes (Icarus 13, 433 `clk` cycles) | `check-fourstate`, bc2c44d |
+| mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8; `clean_c83fdf2` |
+| slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21), 26,283 routed with 1,092 hold buffers | `route_r5`, 7aba0aa; `clean_c83fdf2` |
+| top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized, 19,760 routed with 3,852 hold buffers | `clean_c83fdf2` |
+| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final | `clean_c83fdf2` |
+| top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `clean_c83fdf2` |
+| SLVT share | at most 35% | slice 13.9%, top 4.1% of final cells | `check-physical`, c83fdf2 |
+| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4 shift clean | `check-scan`, c83fdf2 |
+| setup, routed | met | slice +5.9 ps, top +5.8 ps; flat +5.8 ps | `clean_c83fdf2` |
+| hold, routed | met | slice +3.7 ps, top +2.3 ps; flat +2.3 ps (`func`), +2.4 ps (`shift`) | `clean_c83fdf2` |
+| slew | at most 320 ps; slice input pins at most 60 ps | slice 297.7 ps, top 309.8 ps (FF); slice input pins at most 58.2 ps (SS) | `clean_c83fdf2` |
+| slices' registers against the top's | within 60 ps | -15.8 to +7.1 ps at SS, +7.0 to +11.7 ps at FF | `clean_c83fdf2` (flat) |
+| top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | port register skew 27.1 ps (SS), 14.0 ps (TT), 28.1 ps (FF); clock pin slew at most 51.5 ps at TT. Slice 28.9 ps and 46.8 ps | `clean_c83fdf2` |
+| routing, DRC, LVS | no violation | pass at both levels (DRC on 45 of 225 slice windows and 252 of 1,260 top windows) | `clean_c83fdf2` |
+| power on the workload | | slice 28.4 mW, top 139.0 mW with its slices and SRAMs (estimates) | `clean_c83fdf2` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% and 0.49%, top 1.51% and 1.64% (VDD and VSS) | `clean_c83fdf2` |
+| four-state run | no control output unknown after reset | passes (Icarus 13) | `check-fourstate`, c83fdf2 |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
-record. `runs/signoff.csv` holds the figures of the clean build's slice
-(b3273f8) and of `signoff_top_r5`.
+record.
 
 ## Building and testing
 
@@ -100,7 +96,7 @@ after the other, the same steps took 30 to 34 minutes.
 | target | result |
 |---|---|
 | `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO and threshold-swap stages, and its LEF and Liberty views |
-| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage, the channel repeaters and hold on the slices' outputs |
+| `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage, the channel repeaters, the port-register clock gates and hold on the slices' outputs |
 | `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
@@ -137,29 +133,21 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 Each is explained in the record named.
 
-- Flat timing fails on the signed-off databases: hold at FF on the dispatch
-  registers' paths into the slices, which the slices capture about 97 ps
-  later, and 14 port paths over budget at SS (`runs/flat_r6.rst`). The
-  slices sit 25 to 29 ps late against the top's registers at FF; the top
-  trims their clock lines only at its tree stage, on estimated wires.
-- The clean build of b3273f8 has not finished: the top's figures, its
-  sign-off, flat timing of the new assembly and `make handoff` wait for it
-  (`runs/clean_b3273f8.rst`).
 - The slice's request inputs keep three to six hold buffers each: their
   registers hang on a slow leaf, 72 ps after the reference register at FF on
   estimated wires (408 buffers in the clean build's slice). Neither a 40 ps
   minimum input delay nor the top's port-register procedure removed them
   (`runs/hold_buffers.rst`).
-- The top's hold buffers on its header inputs (1,609) and other register
-  inputs (1,531) are not addressed; its trees are long (about 590 ps at SS),
-  so each port register pays about 30 ps of derate on its capture clock
-  (`runs/hold_buffers.rst`).
+- The top carries 3,852 hold buffers, 1,366 of them on its header inputs and
+  1,955 on other register inputs. Its trees are long (about 610 ps at SS), so
+  each port register pays about 30 ps of derate on its capture clock
+  (`runs/hold_buffers.rst`, `runs/clean_c83fdf2.rst`).
+- The top's flow holds each whole slice port path to 715 ps with the slice's
+  views, not its own 440 ps share; only flat timing judges the share. In the
+  clean build the nearest path stands at 438 ps outside (`evt_*`).
 - Sign-off reads one Liberty file a corner, the late views, so its top-level
   hold on the slices' outputs is up to 18 ps optimistic; the project's flat
   timing covers it (`runs/views_r1.rst`).
-- `make check-views` passed on fresh slice FF and top SS views of the
-  signed-off databases only; the other corners and `make handoff` with its
-  prerequisites run in the clean build (`runs/handoff_views.rst`).
 - Mutant 96 (a counter's high bit) survives: it first differs after 67
   million learns. Mutant 93 is argued equivalent at the ports without a
   proof (`runs/bench_top_resets.rst`).
@@ -170,3 +158,6 @@ Each is explained in the record named.
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
+- The port-register stage repeats the tree stage's search for port registers
+  (`flow/comacchio_lb/eco_ports.tcl` and `cts.tcl`); moving it into shared
+  code would rerun the top from its tree.
