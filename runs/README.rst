@@ -636,3 +636,25 @@ files the run used.
      - 0 (routing), DRC pass
      - 2,846 (cells)
      - clean_c83fdf2.rst
+   * - release_1.0
+     - lb_slice
+     - 6e4d39f
+     - ``signoff run --release`` on the clean build: SIGNOFF PASS, 28 checks
+     - +5.9
+     - 0.0
+     - +3.7
+     - 
+     - DRC pass
+     - 4,207 (cells)
+     - clean_c83fdf2.rst
+   * - release_1.0
+     - comacchio_lb
+     - 6e4d39f
+     - ``signoff run --release`` on the clean build: SIGNOFF PASS, 29 checks
+     - +5.8
+     - 0.0
+     - +2.3
+     - 0
+     - DRC pass
+     - 2,846 (cells)
+     - clean_c83fdf2.rst

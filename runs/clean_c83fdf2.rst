@@ -205,3 +205,38 @@ stamps of those four stages now name the second checkout's paths.
 6e4d39f, whose design and flow files are those of c83fdf2), where only the
 slice's synthesis ran again, its stamp having been lost when a first
 ``make handoff`` in this folder was stopped as it began to synthesise.
+
+Release 1.0
+-----------
+
+Both release runs ran on a clean checkout of 6e4d39f (c83fdf2's design and
+flow files, with this build's ``runs/signoff.csv``), ``build/`` linked to
+this build folder, each with an output folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/lb_slice.toml -j 4 --release
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/comacchio_lb.toml -j 7 --release
+   PASS  drc          3 of 3 items passed, 3652 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS comacchio_lb: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable there, since that checkout has no locked limits
+beside it; ``signoff lock`` passes on the project's own checkout (0 of 2
+locked files missing or changed).
+
+Hand-off
+--------
+
+``make handoff NUM_CORES=8`` on the same checkout of 6e4d39f ran flat timing
+again (pass, the same figures), collected both levels' GDS, netlists, SPEF,
+SDC, LEF and late and early Liberty at SS, TT and FF with the flat reports
+into ``build/handoff``, and checked that every flat session lists every
+slice pin:
+
+.. code-block:: text
+
+   PASS func_FF/ports.csv lists 712 of 712 slice pins
+   HANDOFF PASS: 0 items failed

@@ -31,11 +31,13 @@ and its case, scan shift through every chain at both levels, the four-state
 run, the physical checks of both levels, the check cases, and both levels'
 views at SS, TT and FF against their databases, with that check's case.
 
-Release 1.0 rests on this build. `signoff run signoff/lb_slice.toml
---release` gives SIGNOFF PASS (28 checks) on a clean checkout of 6e4d39f,
-whose design and flow files are those of c83fdf2 and whose
-`runs/signoff.csv` holds the build's figures; the top's release run was
-still running when this was written (`runs/clean_c83fdf2.rst`).
+**Release 1.0** is this build at commit 6e4d39f, whose design and flow files
+are those of c83fdf2 and whose `runs/signoff.csv` holds the build's figures.
+On a clean checkout of 6e4d39f with that build folder, `signoff run
+signoff/lb_slice.toml --release` gives SIGNOFF PASS (28 checks) and
+`signoff run signoff/comacchio_lb.toml --release` gives SIGNOFF PASS (29
+checks), with `signoff/pending` empty, and `make handoff` collects the
+hand-off views in `build/handoff` (`runs/clean_c83fdf2.rst`).
 
 ### Exit criteria
 
