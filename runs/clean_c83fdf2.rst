@@ -177,8 +177,10 @@ Weak spots
   hold stage's 2 ps margin, so a later change to the top has no hold to
   spend.
 - The port register stage copies the tree stage's port register search
-  rather than sharing it, since moving it into shared code reruns the top
-  from its tree.
+  and writes its own arrival and driver procedures beside ``eco.tcl``'s, and
+  ``abstract.tcl`` holds a third copy of the early-twin Liberty loop of
+  ``libraries.tcl`` and ``scripts/check_views.tcl``. Sharing them changes
+  the inputs of the tree, ECO and view stages, which reruns the top.
 - No run started from an empty build folder at c83fdf2 itself.
 
 Own checks

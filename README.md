@@ -43,7 +43,7 @@ hand-off views in `build/handoff` (`runs/clean_c83fdf2.rst`).
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | met: SIGNOFF PASS at both levels; flat setup +5.8 ps at SS and hold +2.3 ps at FF in `func`, +402.3 and +2.4 ps in `shift` | `clean_c83fdf2`, c83fdf2 |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | met, with one caveat: SIGNOFF PASS at both levels; flat setup +5.8 ps at SS and hold +2.3 ps at FF in `func`, +402.3 and +2.4 ps in `shift`. The run was on a clean checkout of c83fdf2, but its build folder began empty at b3273f8 and kept the stages that c83fdf2 leaves unchanged; no run has started from an empty folder at c83fdf2 | `clean_c83fdf2`, c83fdf2 |
 | 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | met: 676 timed slice port paths listed (`make flat-timing`), none over its budget and none failing flat; the nearest are 439 ps outside (`cfg_inject`, budget 440) and 192 ps inside (`req_key[40]`, budget 250) | `clean_c83fdf2`, c83fdf2 |
 | 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2; sign-off's bench check in `clean_c83fdf2` |
 
@@ -160,6 +160,15 @@ Each is explained in the record named.
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
-- The port-register stage repeats the tree stage's search for port registers
-  (`flow/comacchio_lb/eco_ports.tcl` and `cts.tcl`); moving it into shared
-  code would rerun the top from its tree.
+- No `make signoff` has started from an empty build folder at c83fdf2 or
+  later; the release build kept b3273f8's stages wherever their inputs'
+  content was unchanged (`runs/clean_c83fdf2.rst`).
+- Top hold at FF is +2.3 ps, against +4.7 ps on the databases signed off
+  before the clean build; the hold stage repairs to a 2 ps margin, so a later
+  change to the top has no hold to spend.
+- Helpers written again rather than shared, left because sharing them
+  changes the inputs of stages that the release build rests on:
+  `eco_ports.tcl` repeats the tree stage's port register search
+  (`cts.tcl`) and its own clock-arrival and driver procedures beside
+  `eco.tcl`'s, and `abstract.tcl` now holds a third copy of the early-twin
+  Liberty loop of `libraries.tcl` and `scripts/check_views.tcl`.
