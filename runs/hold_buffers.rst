@@ -134,6 +134,63 @@ placement and are not kept in the flow.
 The request registers' leaf is the cause to work on: a leaf of its own for
 them, placed by the registers, is the next trial.
 
+Top hold margin
+---------------
+
+The top's last hold stage (``flow/comacchio_lb/eco_hold.tcl``) repaired to a
+2 ps margin, so the clean build of ``c83fdf2`` signed off with top hold at
++2.3 ps at FF, against +4.7 ps on the databases signed off before it. A
+trial at a 5 ps margin had put buffers on slice inputs with 2 ps of setup to
+spare and ended at -4.2 ps of setup after routing. OpenROAD's hold repair
+skips a path whose setup slack, less the setup margin, is smaller than the
+buffer's delay, and takes a buffer back when the worst setup slack falls
+below that margin. The stage now repairs at a 6 ps hold margin with an 8 ps
+setup margin, which leaves those slice inputs alone.
+
+Trial on a scratch copy of the clean build of ``c83fdf2`` (stage from
+``6_ports_unfilled.odb``, seven threads), then the top's final and view
+stages, sign-off's timing group and the project's flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2 ps margin (``clean_c83fdf2``)
+     - 6 ps hold, 8 ps setup margin
+   * - hold buffers added by the stage
+     - 16
+     - 47
+   * - stage estimate after repair, hold / setup (ps)
+     - not kept
+     - +6.1 / +5.8
+   * - router violations after the stage
+     - 0
+     - 0
+   * - sign-off top hold, func FF (ps)
+     - +2.3
+     - +5.4
+   * - sign-off top setup, func SS (ps)
+     - +5.8
+     - +5.8
+   * - flat hold, func FF / shift FF (ps)
+     - +2.3 / +2.4
+     - +2.3 / +2.4
+   * - flat hold, func SS (ps)
+     - +2.6
+     - +6.2
+
+Flat hold at FF does not move. Its worst path runs from ``u_slice1``'s
+``rsp_blade[1]`` register through two hold buffers of the top to
+``u_return.return_blade_q[1]``. An OpenROAD session on the trial's final
+database with the flow's libraries (the slices' early views for hold), the
+top's SPEF and its functional SDC reads that path at +7.5 ps, so the stage
+had nothing to repair there. The two sessions differ mostly on the capture
+clock, which has no slice on it: 373.3 ps at the register there against
+385.0 ps in flat timing, with the launch at the slice pin 353.3 ps against
+358.6 ps. The cause of the 11.7 ps on the top's own tree was not found in
+this trial. The 6 ps margin went into the flow (``eco_hold.tcl``), and the
+clean build of the next commit runs it.
+
 Still open
 ----------
 

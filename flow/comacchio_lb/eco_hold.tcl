@@ -1,9 +1,9 @@
 # HOLD ON THE EXTRACTED TOP
 # Hold repair in the functional mode on the extracted wires of the last
-# routed database, at a 2 ps margin, with every existing cell locked. The
-# slices are timed by their early views in min analysis (libraries.tcl), so
-# hold on their outputs reads as flat timing does. The new buffers are
-# legalized and their nets routed around the other wires.
+# routed database, with every existing cell locked. The slices are timed by
+# their early views in min analysis (libraries.tcl), so hold on their outputs
+# reads as flat timing does. The new buffers are legalized and their nets
+# routed around the other wires.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_ports_unfilled.odb
@@ -25,9 +25,11 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
 set statuses [lock_placement]
-# A margin of 2 ps: a trial at 5 ps put buffers on slice inputs whose setup
-# had 2 ps to spare and left setup at -4.2 ps
-repair_timing -hold -hold_margin 2
+# A 6 ps hold margin with an 8 ps setup margin, so that no buffer lands on a
+# path with less setup slack than the routed wires of its nets can take. At
+# a 5 ps hold margin alone, buffers on slice inputs with 2 ps of setup to
+# spare left setup at -4.2 ps after routing.
+repair_timing -hold -hold_margin 6 -setup_margin 8
 puts "HOLD: after repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
