@@ -144,52 +144,68 @@ trial at a 5 ps margin had put buffers on slice inputs with 2 ps of setup to
 spare and ended at -4.2 ps of setup after routing. OpenROAD's hold repair
 skips a path whose setup slack, less the setup margin, is smaller than the
 buffer's delay, and takes a buffer back when the worst setup slack falls
-below that margin. The stage now repairs at a 6 ps hold margin with an 8 ps
-setup margin, which leaves those slice inputs alone.
+below that margin.
 
-Trial on a scratch copy of the clean build of ``c83fdf2`` (stage from
-``6_ports_unfilled.odb``, seven threads), then the top's final and view
-stages, sign-off's timing group and the project's flat timing:
+Two trials ran on a scratch copy of the clean build of ``c83fdf2`` (the
+stage from ``6_ports_unfilled.odb``, seven threads), each followed by the
+top's final and view stages, sign-off's timing group and the project's flat
+timing:
+
+- ``H1``: a 6 ps hold margin with an 8 ps setup margin.
+- ``H2``: as ``H1``, with the extracted SPEF read once for each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 2 ps margin (``clean_c83fdf2``)
-     - 6 ps hold, 8 ps setup margin
-   * - hold buffers added by the stage
-     - 16
-     - 47
-   * - stage estimate after repair, hold / setup (ps)
-     - not kept
-     - +6.1 / +5.8
+     - ``H1``
+     - ``H2``
+   * - endpoints under the margin / hold buffers added
+     - 21 / 16
+     - 57 / 47
+     - 61 / 52
    * - router violations after the stage
      - 0
      - 0
-   * - sign-off top hold, func FF (ps)
+     - 0
+   * - sign-off top hold, FF (ps)
      - +2.3
      - +5.4
-   * - sign-off top setup, func SS (ps)
+     - +6.0
+   * - sign-off top setup, SS (ps)
      - +5.8
      - +5.8
-   * - flat hold, func FF / shift FF (ps)
+     - +5.8
+   * - flat hold at FF, ``func`` / ``shift`` (ps)
      - +2.3 / +2.4
      - +2.3 / +2.4
-   * - flat hold, func SS (ps)
+     - +4.3 / +6.9
+   * - flat hold at SS, ``func`` (ps)
      - +2.6
      - +6.2
+     - +6.2
 
-Flat hold at FF does not move. Its worst path runs from ``u_slice1``'s
-``rsp_blade[1]`` register through two hold buffers of the top to
-``u_return.return_blade_q[1]``. An OpenROAD session on the trial's final
-database with the flow's libraries (the slices' early views for hold), the
-top's SPEF and its functional SDC reads that path at +7.5 ps, so the stage
-had nothing to repair there. The two sessions differ mostly on the capture
-clock, which has no slice on it: 373.3 ps at the register there against
-385.0 ps in flat timing, with the launch at the slice pin 353.3 ps against
-358.6 ps. The cause of the 11.7 ps on the top's own tree was not found in
-this trial. The 6 ps margin went into the flow (``eco_hold.tcl``), and the
-clean build of the next commit runs it.
+In ``H1`` flat hold at FF did not move. Its worst path runs from
+``u_slice1``'s ``rsp_blade[1]`` register through two hold buffers of the top
+to ``u_return.return_blade_q[1]``. An OpenROAD session on ``H1``'s final
+database with the stage's libraries (the slices' early views for hold), the
+top's SPEF and its functional SDC read that path at +7.5 ps, so the stage
+had nothing to repair there. Its capture clock, on the top's own tree, came
+to 373.3 ps against 385.0 ps in flat timing. With the SPEF read once for
+each corner (``read_spef -corner slow``, ``-corner fast``) the same session
+read 385.0 ps and +2.6 ps, 0.3 ps from flat timing. A ``read_spef`` without
+``-corner`` in a session with two corners annotates the slow corner only,
+and the fast corner kept the stage's estimated wires.
+
+``H2`` went into the flow. Flat hold at FF in ``func`` now ends inside the
+slices (``bucket0_s3`` to ``bucket0_s4``, +4.3 ps), and in ``shift`` on
+``u_slice1``'s ``rsp_valid`` register (+6.9 ps). The top's other stages
+that read extracted wires (``eco.tcl``, ``eco_wires.tcl``,
+``eco_repeat.tcl``, ``eco_ports.tcl``, the slice's ``eco_vt.tcl`` and
+``flow/scripts/extraction.tcl``) still read them once, so their hold
+repair at FF works on estimated wires. Changing them reruns both levels
+from the slice's routing on, and was not tried here.
 
 Still open
 ----------

@@ -11,10 +11,14 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
 
 # Estimated wires for nets made here, extracted ones for the rest, then the
-# constraints after the wires, as the sign-off reads them
+# constraints after the wires, as the sign-off reads them. Each corner reads
+# the SPEF, because a read without -corner left the fast corner on estimated
+# wires (a top register's capture clock read 11.7 ps early at FF).
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-read_spef $::env(RESULT_DIR)/6_hold_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULT_DIR)/6_hold_before.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
