@@ -194,9 +194,10 @@ top's SPEF and its functional SDC read that path at +7.5 ps, so the stage
 had nothing to repair there. Its capture clock, on the top's own tree, came
 to 373.3 ps against 385.0 ps in flat timing. With the SPEF read once for
 each corner (``read_spef -corner slow``, ``-corner fast``) the same session
-read 385.0 ps and +2.6 ps, 0.3 ps from flat timing. A ``read_spef`` without
-``-corner`` in a session with two corners annotates the slow corner only,
-and the fast corner kept the stage's estimated wires.
+read 385.0 ps and +2.6 ps, 0.3 ps from flat timing. The slow corner read
+the same with either, which is why the stages' setup had agreed with
+sign-off. Why one read without ``-corner`` gives the fast corner other
+delays was not looked into further.
 
 ``H2`` went into the flow. Flat hold at FF in ``func`` now ends inside the
 slices (``bucket0_s3`` to ``bucket0_s4``, +4.3 ps), and in ``shift`` on
@@ -204,8 +205,8 @@ slices (``bucket0_s3`` to ``bucket0_s4``, +4.3 ps), and in ``shift`` on
 that read extracted wires (``eco.tcl``, ``eco_wires.tcl``,
 ``eco_repeat.tcl``, ``eco_ports.tcl``, the slice's ``eco_vt.tcl`` and
 ``flow/scripts/extraction.tcl``) still read them once, so their hold
-repair at FF works on estimated wires. Changing them reruns both levels
-from the slice's routing on, and was not tried here.
+repair at FF may work on delays that differ from sign-off's. Changing them
+reruns both levels from the slice's routing on, and was not tried here.
 
 Still open
 ----------

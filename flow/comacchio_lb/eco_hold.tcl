@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 
 # Estimated wires for nets made here, extracted ones for the rest, then the
 # constraints after the wires, as the sign-off reads them. Each corner reads
-# the SPEF, because a read without -corner left the fast corner on estimated
-# wires (a top register's capture clock read 11.7 ps early at FF).
+# the SPEF, because after one read without -corner a top register's capture
+# clock came 11.7 ps earlier at FF than in flat timing.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 foreach corner {slow fast} {
