@@ -64,8 +64,8 @@ handoff: final-lb_slice final-comacchio_lb abstract-lb_slice abstract-comacchio_
 # SDC with LB_TIMING_VIEWS set and clears the derates and output loads, which
 # write_timing_model leaves out as well.
 # The tolerance is 1 ps. The check times the same paths as the view, so the
-# two agree to rounding, and 1 ps is half of the 2 ps hold margin that the
-# top's hold stage leaves on the slices' outputs.
+# two agree to rounding, and 1 ps is a sixth of the 6 ps hold margin that the
+# top's hold stage repairs to.
 VIEW_CHECKS    ?= $(BUILD)/view_checks
 VIEW_TOLERANCE := 1.0
 VIEW_DB_lb_slice       ?= $(BUILD)/lb_slice/final.odb

@@ -98,9 +98,9 @@ run of it on the frozen RTL is recorded.
        and FF in both modes, with every slice port path listed against its
        budgets. ``flat_r6`` (``runs/flat_r6.rst``) failed on the databases
        signed off before the clean build: hold -3.3 ps at FF and 14 paths
-       over their budgets. The clean build of c83fdf2
-       (``runs/clean_c83fdf2.rst``) closes it: ``func`` setup +5.8 ps at SS
-       and hold +2.3 ps at FF, ``shift`` hold +2.4 ps at FF, every slice
+       over their budgets. The clean build of 24499c7
+       (``runs/clean_24499c7.rst``) closes it: ``func`` setup +5.8 ps at SS
+       and hold +4.3 ps at FF, ``shift`` hold +6.9 ps at FF, every slice
        port path within its budgets (at most 439 ps outside and 192 ps
        inside). The slices' registers come 15.8 ps before to 7.1 ps after
        the top's mean at SS and 7.0 to 11.7 ps after it at FF, within the
@@ -227,8 +227,8 @@ run of it on the frozen RTL is recorded.
        inside, from the top's slow edges at the slice pins (up to 754 ps of
        slew at SS), and four outputs of ``u_slice3`` over 440 ps outside.
        The slice's views now limit the input slew to 60 ps
-       (``runs/views_r1.rst``), and in the clean build of c83fdf2 no path
-       is over either share (``runs/clean_c83fdf2.rst``).
+       (``runs/views_r1.rst``), and in the clean build of 24499c7 no path
+       is over either share (``runs/clean_24499c7.rst``).
    * - 17
      - AGING and INJECT kept in the AHB domain with a copy in the core.
        ``hresetn`` alone returns the AHB copy to its defaults while the slices

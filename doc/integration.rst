@@ -19,8 +19,8 @@ interface specification (``doc/interface.rst``), and the design behind them in
 the specification (``doc/spec.rst``). These notes give what the chip must
 provide at the boundary and what it receives. Unless a figure names another
 run, physical, timing and flat figures come from the clean build of commit
-c83fdf2, its sign-off runs at both levels and its flat timing
-(``runs/clean_c83fdf2.rst``).
+24499c7, its sign-off runs at both levels and its flat timing
+(``runs/clean_24499c7.rst``).
 
 Pin plan
 --------
@@ -358,7 +358,7 @@ between the levels' mean clock arrivals, which the top's tree holds within
   these bounds off and judges every slice port path against the period. It
   is the check that counts.
 
-Measured by flat timing of the clean build of c83fdf2, over the four slices,
+Measured by flat timing of the clean build of 24499c7, over the four slices,
 at SS for the shares and at FF for hold:
 
 .. list-table::
@@ -387,7 +387,7 @@ at SS for the shares and at FF for hold:
    * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
      - 427 ps
      - 108 ps
-     - +2.3 ps
+     - +6.9 ps
    * - ``rsp_ready``
      - 287 ps
      - 145 ps
@@ -398,7 +398,7 @@ at SS for the shares and at FF for hold:
      - +34.5 ps
 
 Flat timing closes on the clean build: ``func`` setup +5.8 ps at SS and hold
-+2.3 ps at FF, ``shift`` hold +2.4 ps at FF, and every slice port path within
++4.3 ps at FF, ``shift`` hold +6.9 ps at FF, and every slice port path within
 its budgets. The ``cfg_*`` and ``evt_*`` paths leave 1 and 2 ps of their
 440 ps outside, because the top's flow holds only each whole path to 715 ps.
 The slice's views limit the slew at each input pin to 60 ps (50 ps at
@@ -505,8 +505,8 @@ shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
 The chains hold 23,576 flip-flops in all, and the longest takes 1,262 shift
 cycles. Every chain shifted clean in the project's scan simulation on the
 final netlists of the clean build (``make check-scan-comacchio_lb``,
-``runs/clean_c83fdf2.rst``), and flat timing of ``shift`` passes at both
-corners, +2.4 ps of hold at FF. Only ``func`` and ``shift`` are
+``runs/clean_24499c7.rst``), and flat timing of ``shift`` passes at both
+corners, +6.9 ps of hold at FF. Only ``func`` and ``shift`` are
 constrained.
 
 Power
@@ -631,7 +631,7 @@ Known limits and open misses
 
 ``signoff/pending`` is empty. The clean build's slice ends at 53.5%
 utilization, inside the planned 52 ± 3%, with 1,092 hold buffers; the top
-holds 3,852 (``runs/clean_c83fdf2.rst``).
+holds 3,888 (``runs/clean_24499c7.rst``).
 
 Other limits:
 
@@ -646,7 +646,7 @@ Other limits:
        the insertion delay above.
      - slice registers 366 ps behind its pin, top registers 607 ps behind
        ``clk`` at SS
-     - ``runs/top_r2.rst``, ``runs/clean_c83fdf2.rst``
+     - ``runs/top_r2.rst``, ``runs/clean_24499c7.rst``
    * - Detailed routing of the top is slow, because the tree stage's hold
        buffers crowd the west strip beside the header pins. A hold margin of
        20 ps at global route did not converge. With the slice's scan order
@@ -654,16 +654,10 @@ Other limits:
      - 29 iterations and 105 minutes in ``top_r2``; 1,321 s in the clean
        build
      - ``runs/top_r2.rst``, ``runs/clean_b3273f8.rst``
-   * - The clean build's ``make signoff`` ran at c83fdf2 on a build folder
-       started empty at b3273f8. The stages that c83fdf2 leaves unchanged
-       were kept by their content hashes; no run started from an empty
-       folder at c83fdf2 itself.
-     - 
-     - ``runs/clean_c83fdf2.rst``
    * - The top's flow holds each slice port path to 715 ps with the slice's
        views, not its own 440 ps share, which only flat timing judges.
      - ``cfg_*`` at 439 ps and ``evt_*`` at 438 ps outside
-     - ``runs/clean_c83fdf2.rst``
+     - ``runs/clean_24499c7.rst``
    * - The locked size limits are twice the planned sizes. The size check
        passes against either.
      - 48,000 cells for the slice, 32,000 for the top
@@ -680,9 +674,9 @@ Other limits:
      - ``runs/bench_top_resets.rst``, ``runs/bench_slice_mutants.rst``
    * - DRC runs on a sample of windows, and markers in rules that stock
        blocks of the kit also break are not judged.
-     - top 252 of 1,260 windows and 152,245 markers in 13 rules, slice 45 of
+     - top 252 of 1,260 windows and 152,284 markers in 13 rules, slice 45 of
        225 windows, 18,740 markers in 12 rules
-     - ``runs/clean_c83fdf2.rst``
+     - ``runs/clean_24499c7.rst``
    * - The SRAM has no layout in the kit, so its cells are empty in both
        levels' GDS, and the chip's stream must take the SRAM layout from the
        memory's provider.
@@ -691,7 +685,7 @@ Other limits:
    * - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
        the cells' pins and extracts no device, and the SRAMs are black boxes.
      - 
-     - ``runs/clean_c83fdf2.rst``
+     - ``runs/clean_24499c7.rst``
 
 The slice's own testbench (``tb/lb_slice_tb.sv``) runs in sign-off's bench
 and mutant checks as an extra bench. The block's testbench, which runs

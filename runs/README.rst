@@ -658,3 +658,47 @@ files the run used.
      - DRC pass
      - 2,846 (cells)
      - clean_c83fdf2.rst
+   * - hold_H1
+     - comacchio_lb
+     - 44a8715
+     - hold stage at 6 ps hold and 8 ps setup margin on a scratch copy of ``clean_c83fdf2``, to views, sign-off's timing group and flat timing
+     - +5.8
+     - 0.0
+     - +5.4 (flat +2.3)
+     - 0
+     - 0 (routing)
+     - 
+     - hold_buffers.rst
+   * - hold_H2
+     - comacchio_lb
+     - f1876ac
+     - as ``hold_H1``, with the SPEF read for each corner
+     - +5.8
+     - 0.0
+     - +6.0 (flat +4.3)
+     - 0
+     - 0 (routing)
+     - 
+     - hold_buffers.rst
+   * - clean_24499c7
+     - lb_slice
+     - 24499c7
+     - make signoff from no build folder: SIGNOFF PASS, 27 checks (``--record``)
+     - +5.9
+     - 0.0
+     - +3.7
+     - 
+     - 0 (routing), DRC pass
+     - 4,207 (cells)
+     - clean_24499c7.rst
+   * - clean_24499c7
+     - comacchio_lb
+     - 24499c7
+     - make signoff from no build folder: SIGNOFF PASS, 28 checks (``--record``); flat timing passes
+     - +5.8
+     - 0.0
+     - +6.0 (flat +4.3)
+     - 0
+     - 0 (routing), DRC pass
+     - 2,849 (cells)
+     - clean_24499c7.rst

@@ -1,19 +1,19 @@
 name,figure,value
 comacchio_lb,bench_latency_cycles,11
 comacchio_lb,bench_throughput_mpps,1190.48
-comacchio_lb,cell_area_um2,2845.94
+comacchio_lb,cell_area_um2,2848.57
 comacchio_lb,core_area_um2,121390
 comacchio_lb,die_area_um2,124851
 comacchio_lb,excepted_endpoints,1007
 comacchio_lb,exceptions,18
-comacchio_lb,hold_slack_ns,0.002272
+comacchio_lb,hold_slack_ns,0.006045
 comacchio_lb,max_delays_ns,4.055
 comacchio_lb,period_ns,0.84
-comacchio_lb,power_mw,139.01
+comacchio_lb,power_mw,139.014
 comacchio_lb,setup_slack_ns,0.005842
 comacchio_lb,synth_cells,12685
 comacchio_lb,timed_endpoints,15890
-comacchio_lb,wire_length_um,309678
+comacchio_lb,wire_length_um,309796
 lb_slice,bench_latency_cycles,11
 lb_slice,bench_throughput_mpps,1190.48
 lb_slice,cell_area_um2,4206.5

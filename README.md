@@ -12,40 +12,41 @@ hardened table slice, `lb_slice`, placed four times, and 19 SRAMs of
 
 ![Routed top](runs/comacchio_lb_final.png)
 
-The routed top of the clean build (209.5 x 595.9 um, commit c83fdf2): four
+The routed top of the clean build (209.5 x 595.9 um, commit 24499c7): four
 slices in one column, the header and map path in the west strip, the return
 merge in the east strip.
 
 ## Status
 
-One `make signoff` on a checkout of commit c83fdf2 gives SIGNOFF PASS at
-both levels, and the project's flat timing of the assembly passes at SS and
-FF in `func` and `shift` (`runs/clean_c83fdf2.rst`). Its build folder was
-started empty at commit b3273f8 (`runs/clean_b3273f8.rst`). That build's top
-failed sign-off on three slice pins over their slew limit and on port
-register skew behind two header clock gates, and its top views missed their
-own check; c83fdf2 fixes all three in the top's last stages, and every
-stage whose inputs it left unchanged was kept from the b3273f8 run by its
-content hash. The same run passes every project check: flat timing
-and its case, scan shift through every chain at both levels, the four-state
-run, the physical checks of both levels, the check cases, and both levels'
-views at SS, TT and FF against their databases, with that check's case.
+One `make signoff` on a fresh clone, begun with no build folder and no
+stage held, gives SIGNOFF PASS at both levels, and the project's flat timing
+of the assembly passes at SS and FF in `func` and `shift`
+(`runs/clean_24499c7.rst`). The clone began at f5e4d3d and was moved to
+24499c7, whose only flow change is the top's hold stage, before that stage
+started, so every stage ran with the files of 24499c7. The same run passes
+every project check: flat timing and its case, scan shift through every
+chain at both levels, the four-state run, the physical checks of both
+levels, the check cases, and both levels' views at SS, TT and FF against
+their databases, with that check's case. `make handoff` passes on the same
+build.
 
-**Release 1.0** is this build at commit 6e4d39f, whose design and flow files
-are those of c83fdf2 and whose `runs/signoff.csv` holds the build's figures.
-On a clean checkout of 6e4d39f with that build folder, `signoff run
-signoff/lb_slice.toml --release` gives SIGNOFF PASS (28 checks) and
-`signoff run signoff/comacchio_lb.toml --release` gives SIGNOFF PASS (29
-checks), with `signoff/pending` empty, and `make handoff` collects the
-hand-off views in `build/handoff` (`runs/clean_c83fdf2.rst`).
+**Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
+(`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
+folder, `signoff run signoff/lb_slice.toml --release` gives SIGNOFF PASS (28
+checks) and `signoff run signoff/comacchio_lb.toml --release` gives SIGNOFF
+PASS (29 checks), with `signoff/pending` empty, and `make handoff` collects
+the hand-off views in `build/handoff`. The head differs from it in the top's
+hold stage alone: 52 buffers where release 1.0 has 16, and hold at FF of
++6.0 ps at the top and +4.3 ps flat, against +2.3 ps. No `--release` run has
+been made at the head.
 
 ### Exit criteria
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | met, with one caveat: SIGNOFF PASS at both levels; flat setup +5.8 ps at SS and hold +2.3 ps at FF in `func`, +402.3 and +2.4 ps in `shift`. The run was on a clean checkout of c83fdf2, but its build folder began empty at b3273f8 and kept the stages that c83fdf2 leaves unchanged; no run has started from an empty folder at c83fdf2 | `clean_c83fdf2`, c83fdf2 |
-| 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | met: 676 timed slice port paths listed (`make flat-timing`), none over its budget and none failing flat; the nearest are 439 ps outside (`cfg_inject`, budget 440) and 192 ps inside (`req_key[40]`, budget 250) | `clean_c83fdf2`, c83fdf2 |
-| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2; sign-off's bench check in `clean_c83fdf2` |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | met: SIGNOFF PASS at both levels; flat setup +5.8 ps at SS and hold +4.3 ps at FF in `func`, +402.3 and +6.9 ps in `shift`, from one `make signoff` begun with no build folder | `clean_24499c7`, 24499c7 |
+| 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | met: 676 timed slice port paths listed (`make flat-timing`), none over its budget and none failing flat; the nearest are 439 ps outside (`cfg_*`, budget 440) and 192 ps inside (`req_key[40]`, budget 250) | `clean_24499c7`, 24499c7 |
+| 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change: 933 packets of 120 sessions opened before the change, 933 on their previous blade, 0 elsewhere` (no packet is in flight across the swap in this run) | `tb/run.sh`, a1c88f2; sign-off's bench check in `clean_24499c7` |
 
 ## Targets and results
 
@@ -53,31 +54,31 @@ Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and the
 specification's uncertainty; hold at FF. SRAM-dependent figures (power, IR
 drop, SRAM clock arrivals) rest on the SRAM's typical-only model and are
 estimates. Unless the row names another run, the figures come from the clean
-build of c83fdf2 (`runs/clean_c83fdf2.rst`) and its sign-off runs, whose
+build of 24499c7 (`runs/clean_24499c7.rst`) and its sign-off runs, whose
 figures `runs/signoff.csv` holds.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e; sign-off's bench, c83fdf2 |
-| latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e; sign-off's bench, c83fdf2 |
-| bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); sign-off's bench check passes at both levels | `tb/run.sh`, 4b08a5e; `clean_c83fdf2` |
+| throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e; sign-off's bench, 24499c7 |
+| latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e; sign-off's bench, 24499c7 |
+| bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); sign-off's bench check passes at both levels | `tb/run.sh`, 4b08a5e; `clean_24499c7` |
 | coverage | 90% lines and branches | top 99.1% and 98.5%; slice 99.0% and 97.5% (with its own bench) | `make ci` on a fresh clone of 63692c8 |
-| mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8; `clean_c83fdf2` |
-| slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21), 26,283 routed with 1,092 hold buffers | `route_r5`, 7aba0aa; `clean_c83fdf2` |
-| top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized, 19,760 routed with 3,852 hold buffers | `clean_c83fdf2` |
-| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final | `clean_c83fdf2` |
-| top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `clean_c83fdf2` |
-| SLVT share | at most 35% | slice 13.9%, top 4.1% of final cells | `check-physical`, c83fdf2 |
-| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4 shift clean | `check-scan`, c83fdf2 |
-| setup, routed | met | slice +5.9 ps, top +5.8 ps; flat +5.8 ps | `clean_c83fdf2` |
-| hold, routed | met | slice +3.7 ps, top +2.3 ps; flat +2.3 ps (`func`), +2.4 ps (`shift`) | `clean_c83fdf2` |
-| slew | at most 320 ps; slice input pins at most 60 ps | slice 297.7 ps, top 309.8 ps (FF); slice input pins at most 58.2 ps (SS) | `clean_c83fdf2` |
-| slices' registers against the top's | within 60 ps | -15.8 to +7.1 ps at SS, +7.0 to +11.7 ps at FF | `clean_c83fdf2` (flat) |
-| top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | port register skew 27.1 ps (SS), 14.0 ps (TT), 28.1 ps (FF); clock pin slew at most 51.5 ps at TT. Slice 28.9 ps and 46.8 ps | `clean_c83fdf2` |
-| routing, DRC, LVS | no violation | pass at both levels (DRC on 45 of 225 slice windows and 252 of 1,260 top windows) | `clean_c83fdf2` |
-| power on the workload | | slice 28.4 mW, top 139.0 mW with its slices and SRAMs (estimates) | `clean_c83fdf2` |
-| static IR drop | slice at most 1%, top at most 2% | slice 0.50% and 0.49%, top 1.51% and 1.64% (VDD and VSS) | `clean_c83fdf2` |
-| four-state run | no control output unknown after reset | passes (Icarus 13) | `check-fourstate`, c83fdf2 |
+| mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8; `clean_24499c7` |
+| slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21), 26,283 routed with 1,092 hold buffers | `route_r5`, 7aba0aa; `clean_24499c7` |
+| top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized, 19,796 routed with 3,888 hold buffers | `clean_24499c7` |
+| slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final | `clean_24499c7` |
+| top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `clean_24499c7` |
+| SLVT share | at most 35% | slice 13.9%, top 4.1% of final cells | `check-physical`, 24499c7 |
+| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4 shift clean | `check-scan`, 24499c7 |
+| setup, routed | met | slice +5.9 ps, top +5.8 ps; flat +5.8 ps | `clean_24499c7` |
+| hold, routed | met | slice +3.7 ps, top +6.0 ps; flat +4.3 ps (`func`), +6.9 ps (`shift`) | `clean_24499c7` |
+| slew | at most 320 ps; slice input pins at most 60 ps | slice 297.7 ps, top 309.8 ps (FF); slice input pins at most 58.2 ps (SS) | `clean_24499c7` |
+| slices' registers against the top's | within 60 ps | -15.8 to +7.1 ps at SS, +7.0 to +11.7 ps at FF | `clean_24499c7` (flat) |
+| top clocks | port register skew at most 42 ps, clock pin slew at most 60 ps | port register skew 27.1 ps (SS), 14.0 ps (TT), 28.1 ps (FF); clock pin slew at most 51.5 ps at TT. Slice 28.9 ps and 46.8 ps | `clean_24499c7` |
+| routing, DRC, LVS | no violation | pass at both levels (DRC on 45 of 225 slice windows and 252 of 1,260 top windows) | `clean_24499c7` |
+| power on the workload | | slice 28.4 mW, top 139.0 mW with its slices and SRAMs (estimates) | `clean_24499c7` |
+| static IR drop | slice at most 1%, top at most 2% | slice 0.50% and 0.49%, top 1.51% and 1.64% (VDD and VSS) | `clean_24499c7` |
+| four-state run | no control output unknown after reset | passes (Icarus 13) | `check-fourstate`, 24499c7 |
 
 The runs are listed in [runs/README.rst](runs/README.rst), each with a short
 record.
@@ -140,10 +141,10 @@ Each is explained in the record named.
   estimated wires (408 buffers in the clean build's slice). Neither a 40 ps
   minimum input delay nor the top's port-register procedure removed them
   (`runs/hold_buffers.rst`).
-- The top carries 3,852 hold buffers, 1,366 of them on its header inputs and
-  1,955 on other register inputs. Its trees are long (about 610 ps at SS), so
+- The top carries 3,888 hold buffers, 1,366 of them on its header inputs and
+  1,988 on other register inputs. Its trees are long (about 610 ps at SS), so
   each port register pays about 30 ps of derate on its capture clock
-  (`runs/hold_buffers.rst`, `runs/clean_c83fdf2.rst`).
+  (`runs/hold_buffers.rst`, `runs/clean_24499c7.rst`).
 - The top's flow holds each whole slice port path to 715 ps with the slice's
   views, not its own 440 ps share; only flat timing judges the share. In the
   clean build the nearest path stands at 438 ps outside (`evt_*`).
@@ -160,14 +161,16 @@ Each is explained in the record named.
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
-- No `make signoff` has started from an empty build folder at c83fdf2 or
-  later; the release build kept b3273f8's stages wherever their inputs'
-  content was unchanged (`runs/clean_c83fdf2.rst`).
-- Top hold at FF is +2.3 ps, against +4.7 ps on the databases signed off
-  before the clean build; the hold stage repairs to a 2 ps margin, so a later
-  change to the top has no hold to spend.
+- Every stage that reads extracted wires, except the top's hold stage,
+  reads the SPEF once in a session with two corners. After such a read a top
+  register's capture clock came 11.7 ps earlier at FF than in flat timing,
+  so hold repair at FF in those stages works on delays other than
+  sign-off's. Reading it for each corner reruns both levels from the slice's
+  routing on (`runs/hold_buffers.rst`).
+- Release 1.0 (6e4d39f) predates the top's new hold stage; the head has
+  passed `make signoff` but no `--release` run.
 - Helpers written again rather than shared, left because sharing them
-  changes the inputs of stages that the release build rests on:
+  changes the inputs of stages that the signed-off build rests on:
   `eco_ports.tcl` repeats the tree stage's port register search
   (`cts.tcl`) and its own clock-arrival and driver procedures beside
   `eco.tcl`'s, and `abstract.tcl` now holds a third copy of the early-twin
