@@ -660,7 +660,7 @@ files the run used.
      - clean_c83fdf2.rst
    * - hold_H1
      - comacchio_lb
-     - 44a8715
+     - f5e4d3d, with the repair command of 44a8715
      - hold stage at 6 ps hold and 8 ps setup margin on a scratch copy of ``clean_c83fdf2``, to views, sign-off's timing group and flat timing
      - +5.8
      - 0.0
@@ -671,7 +671,7 @@ files the run used.
      - hold_buffers.rst
    * - hold_H2
      - comacchio_lb
-     - f1876ac
+     - f5e4d3d, with the stage script of f1876ac
      - as ``hold_H1``, with the SPEF read for each corner
      - +5.8
      - 0.0

@@ -30,7 +30,9 @@ forward with ``git pull --ff-only`` twice, to take the top's new hold stage
 ``eco_hold.tcl`` is read only by ``hold-comacchio_lb``, which started at
 03:55, so every stage ran with the files of ``24499c7``. A ``make handoff``
 in the same clone at 04:20 found every stage of both levels up to date, from
-``synth-lb_slice`` to ``abstract-typical-comacchio_lb``.
+``synth-lb_slice`` to ``abstract-typical-comacchio_lb``, and so did
+``make abstract-lb_slice abstract-comacchio_lb NUM_CORES=8`` after the
+clone was moved to ``ca0cac7``, the commit of this record.
 
 Stages
 ------

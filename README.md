@@ -62,7 +62,7 @@ figures `runs/signoff.csv` holds.
 | throughput | 1,190 Mpps | 1,190.5 Mpps (bench `workload`) | `tb/run.sh`, 4b08a5e; sign-off's bench, 24499c7 |
 | latency | fixed, at most 18 cycles | 11 cycles in every run | `tb/run.sh`, 4b08a5e; sign-off's bench, 24499c7 |
 | bench | every run passes, under 40 s | 12 of 12 runs pass, 9.6 s in all (`tb/run.sh`); sign-off's bench check passes at both levels | `tb/run.sh`, 4b08a5e; `clean_24499c7` |
-| coverage | 90% lines and branches | top 99.1% and 98.5%; slice 99.0% and 97.5% (with its own bench) | `make ci` on a fresh clone of 63692c8 |
+| coverage | 90% lines and branches | top 99.1% and 98.5%; slice 99.0% and 97.5% (with its own bench) | `make ci` on a fresh clone of 63692c8; `clean_24499c7` |
 | mutants | 85% general, 70% control | top 30/30 and 18/20 (survivors 93, argued equivalent, and 96); slice 30/30 and 20/20 with its own bench as an extra bench, 27/30 and 18/20 (90%) by the block's bench alone, which binds at a release | `make ci` on a fresh clone of 63692c8; `clean_24499c7` |
 | slice cells | about 24,000 | 23,957 synthesized (`STASH_DEPTH` 21), 26,283 routed with 1,092 hold buffers | `route_r5`, 7aba0aa; `clean_24499c7` |
 | top cells | 12,700 planned (16,000 estimated before synthesis) | 12,685 synthesized, 19,796 routed with 3,888 hold buffers | `clean_24499c7` |
@@ -92,8 +92,9 @@ lock,design,bench,coverage,mutants`), the slice through global placement with it
 constraint, macro and supply checks, the floorplan and scan check (also on a
 database with a pin moved, which it must reject), and `signoff run --early`
 at both levels. The three groups run side by side within 14 threads
-(`ci.mk`): `.ci/run` on a fresh clone of 63692c8 with an empty `HOME` passed
-in 14 minutes, with an eight-thread place-and-route run beside it; run one
+(`ci.mk`): `.ci/run` on a fresh clone of ca0cac7 with an empty `HOME` passed
+in 15 minutes, and on 63692c8 in 14 minutes with an eight-thread
+place-and-route run beside it; run one
 after the other, the same steps took 30 to 34 minutes.
 
 | target | result |
