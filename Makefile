@@ -331,6 +331,16 @@ pictures: place-comacchio_lb final-comacchio_lb
 	convert $(BUILD)/lb_slice/reports/final.png -resize 420x -colors 32 runs/lb_slice_final.png
 	convert $(BUILD)/comacchio_lb/reports/final.png -resize 240x -colors 32 runs/comacchio_lb_final.png
 
+# CLOCK TREE REPORTS
+# Insertion delay of each level's final tree by level, master and wire, at
+# both corners, on the extracted wires.
+clock-tree-%: final-%
+	for corner in slow fast; do \
+	  $(call stage_env,$*) TREE_DB=$(BUILD)/$*/final.odb TREE_SPEF=$(BUILD)/$*/final.spef TREE_CORNER=$$corner \
+	    $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/$*/reports/clock_tree_$$corner.txt || exit 1; \
+	  tail -n +1 $(BUILD)/$*/reports/clock_tree_$$corner.txt | grep -v "^\[" ; \
+	done
+
 # HAND-OFF VIEWS (handoff.mk)
 include handoff.mk
 
