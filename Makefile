@@ -25,6 +25,10 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_LIB)
 
+# Every OpenROAD stage sources the Liberty of both corners and the shared
+# procedures, the view stages the procedures alone.
+SHARED_TCL := flow/scripts/libraries.tcl flow/scripts/procs.tcl
+
 # The platform's list, plus DFFHQx4, which has no scan twin. It is given on
 # make's command line to synthesis, because the platform overwrites it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -92,7 +96,7 @@ floorplan-%:
 	@$(STAGE) --name floorplan-$* \
 	  --stamp $(BUILD)/$*/stamps/floorplan --log $(BUILD)/$*/logs/floorplan.log \
 	  --inputs $(BUILD)/$*/1_synth.v $(SDC_$*) $(filter $(BUILD)/%,$(LEFS_$*) $(LIBS_SLOW_$*) $(LIBS_FAST_$*) $(EARLY_VIEWS_$*)) \
-	    flow/scripts/libraries.tcl flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
+	    $(SHARED_TCL) flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
 	    flow/$*/floorplan.tcl \
 	  --outputs $(BUILD)/$*/2_floorplan.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/floorplan.tcl
@@ -100,14 +104,14 @@ floorplan-%:
 pdn-%: floorplan-%
 	@$(STAGE) --name pdn-$* \
 	  --stamp $(BUILD)/$*/stamps/pdn --log $(BUILD)/$*/logs/pdn.log \
-	  --inputs $(BUILD)/$*/2_floorplan.odb flow/scripts/libraries.tcl flow/scripts/pdn.tcl flow/$*/pdn.tcl \
+	  --inputs $(BUILD)/$*/2_floorplan.odb $(SHARED_TCL) flow/scripts/pdn.tcl flow/$*/pdn.tcl \
 	  --outputs $(BUILD)/$*/3_pdn.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/pdn.tcl
 
 gpl-%: pdn-%
 	@$(STAGE) --name gpl-$* \
 	  --stamp $(BUILD)/$*/stamps/gpl --log $(BUILD)/$*/logs/gpl.log \
-	  --inputs $(BUILD)/$*/3_pdn.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/global_place.tcl \
+	  --inputs $(BUILD)/$*/3_pdn.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/global_place.tcl \
 	    flow/scripts/scan_stitch.tcl flow/$*/place.tcl flow/$*/pins.tcl \
 	  --outputs $(BUILD)/$*/4_1_global.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/global_place.tcl
@@ -115,7 +119,7 @@ gpl-%: pdn-%
 place-%: gpl-%
 	@$(STAGE) --name place-$* \
 	  --stamp $(BUILD)/$*/stamps/place --log $(BUILD)/$*/logs/place.log \
-	  --inputs $(BUILD)/$*/4_1_global.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_place.tcl \
+	  --inputs $(BUILD)/$*/4_1_global.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/detail_place.tcl \
 	  --outputs $(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.def \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/detail_place.tcl
 
@@ -127,21 +131,21 @@ CTS_ENV_comacchio_lb = SLICE_CLOCK_LATENCY=$$(cat $(ABSTRACT)/lb_slice_latency_s
 cts-%: place-%
 	@$(STAGE) --name cts-$* \
 	  --stamp $(BUILD)/$*/stamps/cts --log $(BUILD)/$*/logs/cts.log \
-	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/cts.tcl flow/$*/cts.tcl $(wildcard flow/$*/repair.tcl) $(CTS_INPUTS_$*) \
+	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/cts.tcl flow/$*/cts.tcl $(wildcard flow/$*/repair.tcl) $(CTS_INPUTS_$*) \
 	  --outputs $(BUILD)/$*/5_cts.odb \
 	  -- $(call stage_env,$*) $(CTS_ENV_$*) $(OPENROAD) flow/scripts/cts.tcl
 
 grt-%: cts-%
 	@$(STAGE) --name grt-$* \
 	  --stamp $(BUILD)/$*/stamps/grt --log $(BUILD)/$*/logs/grt.log \
-	  --inputs $(BUILD)/$*/5_cts.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/global_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
+	  --inputs $(BUILD)/$*/5_cts.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/global_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/5_1_grt.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/global_route.tcl
 
 route-%: grt-%
 	@$(STAGE) --name route-$* \
 	  --stamp $(BUILD)/$*/stamps/route --log $(BUILD)/$*/logs/route.log \
-	  --inputs $(BUILD)/$*/5_1_grt.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
+	  --inputs $(BUILD)/$*/5_1_grt.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/detail_route.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/6_route.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/detail_route.tcl
 
@@ -159,7 +163,7 @@ MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
 # The top's own ECO (flow/comacchio_lb/eco.tcl) also repairs its clock wires,
 # and routes the whole top again. It runs twice, the second time on the
 # first round's wires.
-ECO_INPUTS_comacchio_lb := $(SDC_comacchio_lb) flow/scripts/libraries.tcl flow/scripts/extraction.tcl \
+ECO_INPUTS_comacchio_lb := $(SDC_comacchio_lb) $(SHARED_TCL) flow/scripts/extraction.tcl \
   flow/comacchio_lb/eco.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl
 
 # eco_round,NAME,STAMP,INPUT DATABASE,OUTPUT STEM,OUTPUT CHECKED
@@ -182,7 +186,7 @@ eco-comacchio_lb: eco1-comacchio_lb
 wires-comacchio_lb: eco-comacchio_lb
 	@$(STAGE) --name wires-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/wires --log $(BUILD)/comacchio_lb/logs/wires.log \
-	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) $(SHIFT_SDC_comacchio_lb) flow/scripts/libraries.tcl \
+	  --inputs $(BUILD)/comacchio_lb/6_eco_unfilled.odb $(SDC_comacchio_lb) $(SHIFT_SDC_comacchio_lb) $(SHARED_TCL) \
 	    flow/scripts/extraction.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/eco_wires_nets.tcl \
 	    flow/comacchio_lb/eco_wires.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
 	  --outputs $(BUILD)/comacchio_lb/6_wires.odb \
@@ -192,7 +196,7 @@ wires-comacchio_lb: eco-comacchio_lb
 eco-%: route-%
 	@$(STAGE) --name eco-$* \
 	  --stamp $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/logs/eco.log \
-	  --inputs $(BUILD)/$*/6_route_unfilled.odb $(SDC_$*) flow/scripts/libraries.tcl \
+	  --inputs $(BUILD)/$*/6_route_unfilled.odb $(SDC_$*) $(SHARED_TCL) \
 	    flow/scripts/eco.tcl flow/scripts/extraction.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/eco.tcl
@@ -203,7 +207,7 @@ eco-%: route-%
 vt-lb_slice: eco-lb_slice
 	@$(STAGE) --name vt-lb_slice \
 	  --stamp $(BUILD)/lb_slice/stamps/vt --log $(BUILD)/lb_slice/logs/vt.log \
-	  --inputs $(BUILD)/lb_slice/6_eco_unfilled.odb $(SDC_lb_slice) flow/scripts/libraries.tcl \
+	  --inputs $(BUILD)/lb_slice/6_eco_unfilled.odb $(SDC_lb_slice) $(SHARED_TCL) \
 	    flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/lb_slice/eco_vt.tcl flow/lb_slice/route.tcl \
 	  --outputs $(BUILD)/lb_slice/6_vt.odb \
 	  -- bash -c '$(call stage_env,lb_slice) ECO_INPUT=6_eco_unfilled.odb ECO_SPEF=6_vt_before.spef $(OPENROAD) flow/scripts/eco_spef.tcl && \
@@ -214,7 +218,7 @@ vt-lb_slice: eco-lb_slice
 # extracted_stage,NAME,INPUT DATABASE,SCRIPT,OUTPUT DATABASE
 extracted_stage = @$(STAGE) --name $(1)-comacchio_lb \
   --stamp $(BUILD)/comacchio_lb/stamps/$(1) --log $(BUILD)/comacchio_lb/logs/$(1).log \
-  --inputs $(BUILD)/comacchio_lb/$(2) $(SDC_comacchio_lb) flow/scripts/libraries.tcl \
+  --inputs $(BUILD)/comacchio_lb/$(2) $(SDC_comacchio_lb) $(SHARED_TCL) \
     flow/scripts/extraction.tcl flow/scripts/eco_spef.tcl flow/comacchio_lb/eco_procs.tcl \
     flow/comacchio_lb/$(3) flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
   --outputs $(BUILD)/comacchio_lb/$(4) \
@@ -246,7 +250,7 @@ final-comacchio_lb: hold-comacchio_lb
 final-%:
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/$(FINAL_INPUT_$*) $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
+	  --inputs $(BUILD)/$*/$(FINAL_INPUT_$*) $(SDC_$*) $(SHARED_TCL) flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
 	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
 	  -- bash -c '$(call stage_env,$*) FINAL_INPUT=$(FINAL_INPUT_$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'
@@ -263,7 +267,7 @@ abstract-lb_slice: abstract-slow-lb_slice abstract-fast-lb_slice abstract-typica
 abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice: abstract-%-lb_slice: final-lb_slice
 	@$(STAGE) --name abstract-$*-lb_slice \
 	  --stamp $(BUILD)/lb_slice/stamps/abstract_$* --log $(BUILD)/lb_slice/logs/abstract_$*.log \
-	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
+	  --inputs $(BUILD)/lb_slice/final.odb $(SDC_lb_slice) flow/scripts/abstract.tcl flow/scripts/procs.tcl flow/scripts/extraction.tcl \
 	  --outputs $(ABSTRACT)/lb_slice_$*.lib $(ABSTRACT)/lb_slice_$*_early.lib $(ABSTRACT)/lb_slice_latency_$*.txt \
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
 	    "VIEW_LIBS=$(call view_libs_lb_slice,$*)" \
@@ -275,7 +279,7 @@ abstract-comacchio_lb: abstract-slow-comacchio_lb abstract-fast-comacchio_lb abs
 abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio_lb: abstract-%-comacchio_lb: final-comacchio_lb
 	@$(STAGE) --name abstract-$*-comacchio_lb \
 	  --stamp $(BUILD)/comacchio_lb/stamps/abstract_$* --log $(BUILD)/comacchio_lb/logs/abstract_$*.log \
-	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/extraction.tcl \
+	  --inputs $(BUILD)/comacchio_lb/final.odb $(SDC_comacchio_lb) flow/scripts/abstract.tcl flow/scripts/procs.tcl flow/scripts/extraction.tcl \
 	    $(ABSTRACT)/lb_slice_$*_early.lib \
 	  --outputs $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*.lib $(BUILD)/comacchio_lb/abstract/comacchio_lb_$*_early.lib \
 	  -- $(call stage_env,comacchio_lb) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \

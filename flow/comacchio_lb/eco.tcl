@@ -119,13 +119,6 @@ proc clock_nets {} {
   return [dict values $found]
 }
 
-proc net_driver {net} {
-  foreach it [$net getITerms] {
-    if {[$it isOutputSignal]} { return $it }
-  }
-  return NULL
-}
-
 proc new_clock_buffer {master name sinks feed x y} {
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
@@ -160,7 +153,7 @@ proc new_clock_buffer {master name sinks feed x y} {
 # after the mean at SS and 46 ps after it at FF.
 set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 proc sta_of {it} {
-  return [sta::find_pin [[$it getInst] getName]/[[$it getMTerm] getName]]
+  return [sta_pin [$it getInst] [[$it getMTerm] getName]]
 }
 proc net_arrival {net side} {
   set driver [net_driver $net]
@@ -184,18 +177,6 @@ proc tree_below {net} {
     }
   }
   return $insts
-}
-# The top registers' mean clock arrival, late at SS and early at FF
-proc register_means {} {
-  set sums {max 0.0 min 0.0}
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
-    foreach side {max min} { dict set sums $side [expr {[dict get $sums $side] + [get_property $pin arrival_${side}_rise]}] }
-    incr count
-  }
-  return [dict create max [expr {[dict get $sums max] / $count}] min [expr {[dict get $sums min] / $count}]]
 }
 set long_loads {}
 foreach net [clock_nets] {
@@ -227,8 +208,8 @@ foreach item $long_loads {
     odb::dbNet_destroy $out
     incr delays
   }
-  # Each register's offset from the mean at both corners
-  set means [register_means]
+  # Each register's offset from the mean, late at SS and early at FF
+  set means [dict create max [register_clock_mean max] min [register_clock_mean min]]
   set offsets {}
   foreach inst [tree_below $below] {
     set clock [$inst findITerm CLK]
@@ -274,7 +255,7 @@ puts "ECO: $retapped long clock wires fed from upstream"
 # two along its longer side, and both halves are driven by a BUFx12f, the
 # new one at its sinks' median.
 proc pin_slew {it} {
-  set pin [sta::find_pin [[$it getInst] getName]/[[$it getMTerm] getName]]
+  set pin [sta_of $it]
   if {$pin eq ""} { return 0.0 }
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -329,7 +310,7 @@ set spef_file ${eco_output}_clock.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef_file
 estimate_parasitics -placement
-read_spef $spef_file
+read_extracted_wires $spef_file
 report_state "after the clock edits"
 
 # REPAIR

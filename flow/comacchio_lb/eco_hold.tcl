@@ -11,14 +11,10 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl
 set block [ord::get_db_block]
 
 # Estimated wires for nets made here, extracted ones for the rest, then the
-# constraints after the wires, as the sign-off reads them. Each corner reads
-# the SPEF, because after one read without -corner a top register's capture
-# clock came 11.7 ps earlier at FF than in flat timing.
+# constraints after the wires, as the sign-off reads them
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULT_DIR)/6_hold_before.spef
-}
+read_extracted_wires $::env(RESULT_DIR)/6_hold_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -13,7 +13,7 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
-read_spef $::env(RESULT_DIR)/6_ports_before.spef
+read_extracted_wires $::env(RESULT_DIR)/6_ports_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -23,20 +23,13 @@ set block [ord::get_db_block]
 set port_window 20.0
 
 proc arrival_of {inst pin} {
-  set found [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"]
+  set found [sta_pin $inst $pin]
   if {$found eq ""} { error "no pin [$inst getName]/$pin" }
   return [get_property $found arrival_max_rise]
 }
 
-proc net_driver_inst {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { return [$pin getInst] }
-  }
-  return ""
-}
-
-# Registers on the paths from and to the header and result ports (the same
-# search as the tree stage's, flow/comacchio_lb/cts.tcl)
+# Registers on the paths from and to the header and result ports. The tree
+# stage (flow/comacchio_lb/cts.tcl) holds the same search.
 proc port_registers {} {
   set block [ord::get_db_block]
   set skip {clk hclk rst_n hresetn test_mode scan_en}
@@ -76,26 +69,13 @@ proc port_registers {} {
   return [dict values $found]
 }
 
-
-# Mean clock arrival of the top's registers at the slow corner
-proc register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 # The clock gate above a register, through buffers only, or ""
 proc gate_above {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 12} {incr depth} {
-    set driver [net_driver_inst $net]
-    if {$driver eq ""} { return "" }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    set driver [$driver getInst]
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} { return $driver }
     if {![string match BUF* $master]} { return "" }
@@ -105,7 +85,7 @@ proc gate_above {inst} {
 }
 
 proc port_report {registers label} {
-  set mean [register_mean]
+  set mean [register_clock_mean max]
   set worst 0.0
   set outside 0
   foreach inst $registers {
@@ -120,7 +100,7 @@ proc port_report {registers label} {
 # THE GATES
 set registers [port_registers]
 port_report $registers before
-set mean [register_mean]
+set mean [register_clock_mean max]
 set groups {}
 foreach inst $registers {
   set gate [gate_above $inst]
@@ -143,12 +123,12 @@ dict for {name offsets} $groups {
   set best ""
   set best_worst $worst
   for {set depth 0} {$depth < 12} {incr depth} {
-    set driver [net_driver_inst $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
-    set above [net_driver_inst $net]
-    if {$above eq ""} break
-    set shift [expr {$here - [arrival_of $above Y]}]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq "NULL"} break
+    set shift [expr {$here - [arrival_of [$above getInst] Y]}]
     set candidate [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $shift)} }]]
     if {$candidate < $best_worst - 1.0} {
       set best $net

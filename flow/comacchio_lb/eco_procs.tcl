@@ -1,7 +1,6 @@
 # Procedures shared by the top's ECO stages (eco.tcl, eco_wires_nets.tcl,
-# eco_wires.tcl, eco_repeat.tcl, eco_hold.tcl). The shared stages' scripts (flow/scripts/detail_route.tcl,
-# flow/scripts/eco.tcl) keep their own copy of the fill step, since an edit
-# there would make both levels route again.
+# eco_wires.tcl, eco_repeat.tcl, eco_ports.tcl, eco_hold.tcl). Those of both
+# levels are in flow/scripts/procs.tcl.
 
 # Nets with more than min_wire ps from a driver to a load on the worst path
 # of each endpoint that has less than slack_max ps of setup slack, as a dict
@@ -36,18 +35,17 @@ proc guide_lengths {net} {
   return $lengths
 }
 
-# Fill cells of every threshold flavor, since the implant layers differ, and
-# the supplies joined again
-proc fill_and_connect {} {
-  set fill_cells {}
-  foreach flavor {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fill_cells ${cell}_ASAP7_75t_$flavor
-    }
+# The timer's pin of an instance's pin, by name
+proc sta_pin {inst pin} {
+  return [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"]
+}
+
+# The output pin that drives a net, or NULL
+proc net_driver {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} { return $it }
   }
-  filler_placement $fill_cells
-  global_connect
-  check_placement
+  return NULL
 }
 
 # Every cell locked where it stands, so that a legalization moves only the

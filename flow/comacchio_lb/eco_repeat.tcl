@@ -22,7 +22,7 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_wires_unfilled.odb
-read_spef $::env(RESULT_DIR)/6_repeat_before.spef
+read_extracted_wires $::env(RESULT_DIR)/6_repeat_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -67,13 +67,9 @@ proc centre {iterm} {
 puts "REPEAT: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-sta::redirect_string_begin
 report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-puts $text
 set nets {}
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators] {
   set pin [sta::find_pin $name]
   if {$pin eq ""} { error "no pin $name" }
   set net [[sta::sta_to_db_pin $pin] getNet]

@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-read_spef $::env(RESULT_DIR)/6_wires_before.spef
+read_extracted_wires $::env(RESULT_DIR)/6_wires_before.spef
 puts "WIRES: shift-mode hold before repair"
 report_worst_slack -min -digits 1
 set statuses [lock_placement]

@@ -21,11 +21,7 @@ report_worst_slack -min -digits 1
 
 # The nets
 set slow {}
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators] {
   set pin [sta::find_pin $name]
   if {$pin eq ""} { error "no pin $name" }
   set net [[sta::sta_to_db_pin $pin] getNet]

@@ -26,7 +26,7 @@ read_db $::env(RESULT_DIR)/6_eco_unfilled.odb
 # clock arrives nearest the mean (at_mean_arrival), which the sign-off picks
 # on the extracted wires. Read before them, the choice moved the slice's
 # worst setup slack by 5.7 ps.
-read_spef $::env(RESULT_DIR)/6_vt_before.spef
+read_extracted_wires $::env(RESULT_DIR)/6_vt_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # Shift paths are repaired in the functional session, as in the ECO stage
@@ -156,12 +156,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 
 # Slew misses: the driver to a faster flavor, as far as it goes
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
 set drivers {}
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators] {
   set pin [sta::find_pin $name]
   if {$pin eq ""} { error "no pin $name" }
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -185,14 +181,10 @@ report_tns -digits 1
 # detailed router found no way to the loads' M1 pins (DRT-0255); on M2 to
 # M6 the one such net of slice_r7 (22 loads) came out at 303 ps, in a trial
 # on the same database.
-sta::redirect_string_begin
 report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-puts $text
 set block [ord::get_db_block]
 set unrouted {}
-foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators] {
   set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
   if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getName] in $unrouted} continue
   odb::dbWire_destroy [$net getWire]
@@ -212,14 +204,6 @@ if {[llength $unrouted]} {
 check_placement
 write_db $::env(RESULT_DIR)/6_vt_unfilled.odb
 
-# FILL, as in the ECO stage
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+# FILL
+fill_and_connect
 write_db $::env(RESULT_DIR)/6_vt.odb

@@ -1,20 +1,15 @@
+source $::env(FLOW_DIR)/scripts/procs.tcl
+
 # One corner a session. With both loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
 suppress_message STA 1212
+define_corners $corner
 # A block's view with an early twin in VIEW_EARLY_LIBS times the late paths,
 # and the twin the early ones. Read late alone, the top's early view took
 # the slices' late clock-to-output, 8 to 15 ps late on its scan outputs.
 set early_views [expr {[info exists ::env(VIEW_EARLY_LIBS)] ? $::env(VIEW_EARLY_LIBS) : ""}]
-foreach lib $::env(VIEW_LIBS) {
-  set twin [file rootname $lib]_early.lib
-  if {$twin in $early_views} {
-    read_liberty -max $lib
-    read_liberty -min $twin
-  } else {
-    read_liberty $lib
-  }
-}
+read_corner_liberty $corner $::env(VIEW_LIBS) $early_views
 # The views come from the routed slice, with its tree and extracted wires
 read_db $::env(RESULT_DIR)/final.odb
 set ::clock_tree_built 1

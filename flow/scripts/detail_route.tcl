@@ -13,17 +13,6 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULT_DIR)/6_route_unfilled.odb
 
 # FILL
-# Fill cells go in after routing, since only their supply rails carry metal.
-# Every threshold flavor needs its own fill, since the implant layers differ.
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
+fill_and_connect
 write_db $::env(RESULT_DIR)/6_route.odb
 write_def $::env(RESULT_DIR)/6_route.def

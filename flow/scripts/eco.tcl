@@ -94,13 +94,5 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULT_DIR)/6_eco_unfilled.odb
 
 # FILL
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_and_connect
 write_db $::env(RESULT_DIR)/6_eco.odb

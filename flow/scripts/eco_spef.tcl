@@ -1,7 +1,8 @@
 # WIRES OF A ROUTED DATABASE
 # First session of the stages that judge a routed database on its extracted
-# wires (flow/lb_slice/eco_vt.tcl, flow/comacchio_lb/eco_repeat.tcl): the
-# database ECO_INPUT extracted as the sign-off extracts it, into ECO_SPEF.
+# wires (flow/lb_slice/eco_vt.tcl and the top's repeater, port register and
+# hold stages): the database ECO_INPUT extracted as the sign-off extracts it,
+# into ECO_SPEF.
 # The stage's own session reads that file and never extracts: extraction
 # drops the detailed router's patches from the wires in memory, after which
 # the router finds the nets that it does not route broken.

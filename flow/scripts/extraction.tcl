@@ -9,4 +9,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Timing does not see the extracted wires until they are read back, and
 # without them the slice's clock latency read 106 ps short.
 write_spef $spef_file
-read_spef $spef_file
+read_extracted_wires $spef_file

@@ -1,0 +1,70 @@
+# LIBERTY OF ONE CORNER
+# A block's view with an early twin (NAME_early.lib in early_views) times
+# setup, and the twin hold.
+proc read_corner_liberty {corner libs early_views} {
+  foreach lib $libs {
+    set twin [file rootname $lib]_early.lib
+    if {$twin in $early_views} {
+      read_liberty -corner $corner -max $lib
+      read_liberty -corner $corner -min $twin
+    } else {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# EXTRACTED WIRES
+# The SPEF is read once for each corner of the session. Read once without
+# -corner, it reached the slow corner alone: at FF a slice net showed no
+# wire capacitance, and a top register's capture clock came 11.7 ps earlier
+# than in flat timing.
+proc read_extracted_wires {spef_file} {
+  foreach corner [get_scenes] {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# MEAN CLOCK ARRIVAL
+# Late (max) or early (min) arrival at the clock pins of the level's own
+# registers of clk, without blocks and clock gates. It must not be named
+# mean_clock_arrival: the SDC sources the sign-off's procedure of that name,
+# which would replace it at read_sdc.
+proc register_clock_mean {side} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# SLEW VIOLATIONS
+# Pins over their slew limit, by name
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
+}
+
+# FILL
+# Fill cells go in after routing, since only their supply rails carry metal.
+# Every threshold flavor needs its own fill, since the implant layers differ.
+proc fill_and_connect {} {
+  set fill_cells {}
+  foreach flavor {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}

@@ -162,17 +162,15 @@ Each is explained in the record named.
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
-- Every stage that reads extracted wires, except the top's hold stage,
-  reads the SPEF once in a session with two corners. After such a read a top
-  register's capture clock came 11.7 ps earlier at FF than in flat timing,
-  so hold repair at FF in those stages works on delays other than
-  sign-off's. Reading it for each corner reruns both levels from the slice's
-  routing on (`runs/hold_buffers.rst`).
+- Every stage that reads extracted wires now reads them for each corner
+  (`read_extracted_wires` in `flow/scripts/procs.tcl`). Read once, they
+  reached the slow corner alone, so hold repair at FF in the ECO stages
+  before the top's hold stage worked on other wires. The clean build and the
+  figures above predate the change, and no build has been made with it
+  (`runs/corners_r1.rst`).
 - Release 1.0 (6e4d39f) predates the top's new hold stage; the head has
   passed `make signoff` but no `--release` run.
-- Helpers written again rather than shared, left because sharing them
-  changes the inputs of stages that the signed-off build rests on:
-  `eco_ports.tcl` repeats the tree stage's port register search
-  (`cts.tcl`) and its own clock-arrival and driver procedures beside
-  `eco.tcl`'s, and `abstract.tcl` now holds a third copy of the early-twin
-  Liberty loop of `libraries.tcl` and `scripts/check_views.tcl`.
+- The top's port register search is written twice, in the tree stage
+  (`flow/comacchio_lb/cts.tcl`) and in `eco_ports.tcl`, and the tree stage
+  (`flow/scripts/cts.tcl`) keeps its own register clock mean.
+  `scripts/check_views.tcl` reads the views with a Liberty loop of its own.
