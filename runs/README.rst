@@ -702,3 +702,25 @@ files the run used.
      - 0 (routing), DRC pass
      - 2,849 (cells)
      - clean_24499c7.rst
+   * - corners_r1
+     - lb_slice
+     - 1fa7ff7
+     - threshold-swap stage in full on the clean build of 24499c7, with the SPEF read for each corner
+     - +5.1
+     - 0.0
+     - +3.7
+     - 
+     - 
+     - 
+     - corners_r1.rst
+   * - corners_r1
+     - comacchio_lb
+     - 1fa7ff7
+     - repeater stage in full on the clean build of 24499c7, with the SPEF read for each corner
+     - +5.9
+     - 
+     - +4.8 (stage input)
+     - 
+     - 0 (routing)
+     - 
+     - corners_r1.rst
