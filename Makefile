@@ -108,14 +108,14 @@ gpl-%: pdn-%
 	@$(STAGE) --name gpl-$* \
 	  --stamp $(BUILD)/$*/stamps/gpl --log $(BUILD)/$*/logs/gpl.log \
 	  --inputs $(BUILD)/$*/3_pdn.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/global_place.tcl \
-	    flow/scripts/scan_stitch.tcl flow/$*/place.tcl flow/$*/pins.tcl \
+	    flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/spares_eco.tcl flow/$*/place.tcl flow/$*/pins.tcl \
 	  --outputs $(BUILD)/$*/4_1_global.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/global_place.tcl
 
 place-%: gpl-%
 	@$(STAGE) --name place-$* \
 	  --stamp $(BUILD)/$*/stamps/place --log $(BUILD)/$*/logs/place.log \
-	  --inputs $(BUILD)/$*/4_1_global.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_place.tcl \
+	  --inputs $(BUILD)/$*/4_1_global.odb $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/detail_place.tcl flow/scripts/spares_eco.tcl \
 	  --outputs $(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.def \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/detail_place.tcl
 
@@ -246,7 +246,7 @@ final-comacchio_lb: hold-comacchio_lb
 final-%:
 	@$(STAGE) --name final-$* \
 	  --stamp $(BUILD)/$*/stamps/final --log $(BUILD)/$*/logs/final.log \
-	  --inputs $(BUILD)/$*/$(FINAL_INPUT_$*) $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
+	  --inputs $(BUILD)/$*/$(FINAL_INPUT_$*) $(SDC_$*) flow/scripts/libraries.tcl flow/scripts/final.tcl flow/scripts/spares_eco.tcl flow/scripts/extraction.tcl flow/scripts/gds.sh $(MACRO_GDS_$*) \
 	  --outputs $(BUILD)/$*/final.odb $(BUILD)/$*/final.def $(BUILD)/$*/final.gds $(BUILD)/$*/final.spef \
 	  -- bash -c '$(call stage_env,$*) FINAL_INPUT=$(FINAL_INPUT_$*) $(OPENROAD) flow/scripts/final.tcl && \
 	    $(call stage_env,$*) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$${PYTHON_EXE:-python3} "GDS_FILES=$(strip $(GDS_FILES) $(MACRO_GDS_$*))" flow/scripts/gds.sh'

@@ -476,25 +476,25 @@ shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
      - clock
      - flip-flops each
      - output against input
-   * - 4s + k, for k = 0 to 2
-     - chain k of slice s (``u_slice0`` to ``u_slice3``)
+   * - 4s
+     - chain 0 of slice s (``u_slice0`` to ``u_slice3``)
      - ``clk``
-     - 1,261
-     - inverted
-   * - 4s + 3
-     - chain 3 of slice s
-     - ``clk``
-     - 1,262
+     - 1,274
      - not inverted
+   * - 4s + k, for k = 1 to 3
+     - chain k of slice s
+     - ``clk``
+     - 1,275
+     - inverted
    * - 16 to 18
      - top
      - ``clk``
-     - 819
+     - 827
      - inverted
    * - 19
      - top
      - ``clk``
-     - 820
+     - 828
      - not inverted
    * - 20
      - top
@@ -502,12 +502,94 @@ shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
      - 119
      - inverted
 
-The chains hold 23,576 flip-flops in all, and the longest takes 1,262 shift
-cycles. Every chain shifted clean in the project's scan simulation on the
-final netlists of the clean build (``make check-scan-comacchio_lb``,
-``runs/clean_24499c7.rst``), and flat timing of ``shift`` passes at both
-corners, +6.9 ps of hold at FF. Only ``func`` and ``shift`` are
+The chains hold 23,824 flip-flops in all, 248 of them spares (see Spare
+cells), and the longest takes 1,275 shift cycles. Every chain shifted clean
+in the project's scan simulation on the placed top with the slice after its
+clock tree (``runs/spares_r1.rst``). The clean build of 24499c7 predates the
+spares. Its 23,576 flip-flops shifted clean on the final netlists
+(``runs/clean_24499c7.rst``), and flat timing of ``shift`` passes there at
+both corners, +6.9 ps of hold at FF. Only ``func`` and ``shift`` are
 constrained.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare gates for metal-only fixes. The flow places
+them after global placement, before the scan chains are stitched
+(``flow/scripts/spares.tcl``). The core is cut into square tiles, and every
+tile that holds registers gets one group at the register nearest their mean,
+so a group always stands in a row of logic. The slice uses 24 um tiles and
+the top 45 um tiles, which keeps every register within 30 um of a group in
+the slice and within 50 um in the top's strips.
+
+Every group has the same cells, all LVT like the buffers that repair inserts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``INVx2``
+     - 4
+     - low
+   * - ``BUFx2``
+     - 3
+     - low
+   * - ``NAND2x1``
+     - 3
+     - high
+   * - ``NOR2x1``
+     - 3
+     - low
+   * - ``AOI22x1``
+     - 2
+     - high
+   * - ``SDFHx1``
+     - 2
+     - D low, on the scan chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 
+
+The gates' outputs are open. The gates and ties are dont_touch, so repair and
+legalization can move them but never resize or remove them. A gate must be
+released (``unset_dont_touch``) before an ECO connects it. The spare
+flip-flops are clocked by the ungated ``clk`` net, take ``scan_en`` and sit in
+the chain of their stripe like any other register, so a spare flip-flop that
+an ECO uses is already covered by scan. They are left without dont_touch,
+because the clock tree and the chains must reconnect their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - farthest register
+   * - slice
+     - 27
+     - 513
+     - 56.3 um2, 1.44% of the cells
+     - 21.4 um
+   * - top
+     - 16
+     - 304
+     - 33.4 um2, 1.45% of the cells
+     - 30.1 um
+
+The farthest register is measured from the middle of its nearest group after
+legalization, in the slice after its clock tree and in the placed top
+(``runs/spares_r1.rst``).
+
+The flow lists every spare in ``reports/spares.csv`` of the level's build
+folder (group, kind, instance, master and place), at global placement, after
+legalization and in the final database. ``flow/scripts/spares_eco.tcl``
+reads the list. Its ``nearest_spare`` returns the free spare of a kind
+nearest to a point, taking the place from the open database. A gate is free
+while its output is open, and a flip-flop while its D is still on its group's
+tie.
 
 Power
 -----

@@ -10,6 +10,7 @@ from pathlib import Path
 
 PHYSICAL_CELL = re.compile(r"^\s*(DECAP|FILLER|TAPCELL)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+SPARE_FLOP = re.compile(r"^spare_\d+_flop_\d+$")
 MODULE = re.compile(r"^\s*module\s+(\w+)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;")
 
@@ -51,7 +52,7 @@ def read_netlists(paths, work):
             match = MODULE.match(line)
             if match:
                 current = match.group(1)
-                modules[current] = {"masters": {}, "ports": []}
+                modules[current] = {"masters": {}, "ports": [], "spare_flops": 0}
                 continue
             if current is None:
                 continue
@@ -68,6 +69,8 @@ def read_netlists(paths, work):
             if match and match.group(1) not in ("module", "assign", "input", "output", "wire", "inout"):
                 masters = modules[current]["masters"]
                 masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+                if match.group(1).startswith("SDFH") and SPARE_FLOP.match(match.group(2)):
+                    modules[current]["spare_flops"] += 1
         target = work / f"netlist_{len(cleaned)}.v"
         target.write_text("\n".join(lines) + "\n")
         cleaned.append(target)
@@ -81,6 +84,14 @@ def scan_flops(modules, name):
             total += count
         elif master in modules:
             total += count * scan_flops(modules, master)
+    return total
+
+
+def spare_flops(modules, name):
+    total = modules[name]["spare_flops"]
+    for master, count in modules[name]["masters"].items():
+        if master in modules:
+            total += count * spare_flops(modules, master)
     return total
 
 
@@ -300,7 +311,7 @@ def main():
                          f"{'inverting' if result['inverting'] else 'non-inverting'} "
                          f"bits {result['checked']} {verdict}")
         chained = sum(result.get("length", 0) for result in results)
-        lines.append(f"scan flops {total}, on chains {chained}")
+        lines.append(f"scan flops {total}, of them {spare_flops(modules, args.top)} spares, on chains {chained}")
         if chained != total and failures == 0:
             lines.append("FAIL the chains do not hold every scan flip-flop")
             failures += 1

@@ -41,6 +41,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area
 
+source $::env(FLOW_DIR)/scripts/spares_eco.tcl
+write_spares $reports/spares.csv
+
 write_db $::env(RESULT_DIR)/4_place.odb
 write_def $::env(RESULT_DIR)/4_place.def
 write_verilog $::env(RESULT_DIR)/4_place.v

@@ -15,6 +15,8 @@ check_power_grid -net VSS
 write_db $::env(RESULT_DIR)/final.odb
 write_def $::env(RESULT_DIR)/final.def
 write_verilog $::env(RESULT_DIR)/final.v
+source $::env(FLOW_DIR)/scripts/spares_eco.tcl
+write_spares $::env(RESULT_DIR)/reports/spares.csv
 
 # TIMING ON EXTRACTED PARASITICS
 # One corner at a time, since the rules give one set of RC for ASAP7

@@ -32,6 +32,9 @@ place_pins -hor_layers M4 -ver_layers M5
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE GATES
+source $::env(FLOW_DIR)/scripts/spares.tcl
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 

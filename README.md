@@ -69,7 +69,7 @@ figures `runs/signoff.csv` holds.
 | slice outline | 52% utilization, at most 20,700 um2 | 140.4 um square (19,712 um2); 53.5% final | `clean_24499c7` |
 | top outline | channels at most 12 um, at most 131,000 um2 | 209.52 x 595.89 um (124,850 um2), channels 9.98 um | `clean_24499c7` |
 | SLVT share | at most 35% | slice 13.9%, top 4.1% of final cells | `check-physical`, 24499c7 |
-| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4 shift clean | `check-scan`, 24499c7 |
+| scan chains | 4 per slice, 4 + 1 at the top | all 21 top chains and the slices' 4 shift clean; with the spares, 23,824 flops shift clean on the placed top and the slice after its tree (longest chain 1,275) | `check-scan`, 24499c7; `spares_r1` |
 | setup, routed | met | slice +5.9 ps, top +5.8 ps; flat +5.8 ps | `clean_24499c7` |
 | hold, routed | met | slice +3.7 ps, top +6.0 ps; flat +4.3 ps (`func`), +6.9 ps (`shift`) | `clean_24499c7` |
 | slew | at most 320 ps; slice input pins at most 60 ps | slice 297.7 ps, top 309.8 ps (FF); slice input pins at most 58.2 ps (SS) | `clean_24499c7` |
