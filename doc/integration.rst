@@ -552,7 +552,8 @@ Every group has the same cells, all LVT like the buffers that repair inserts:
      - 1 each
      - 
 
-The gates' outputs are open. The gates and ties are dont_touch, so repair and
+The kit's libraries have no two-input mux, so the AOI22 takes its place. The
+gates' outputs are open. The gates and ties are dont_touch, so repair and
 legalization can move them but never resize or remove them. A gate must be
 released (``unset_dont_touch``) before an ECO connects it. The spare
 flip-flops are clocked by the ungated ``clk`` net, take ``scan_en`` and sit in
@@ -579,9 +580,8 @@ because the clock tree and the chains must reconnect their pins.
      - 33.4 um2, 1.45% of the cells
      - 30.1 um
 
-The farthest register is measured from the middle of its nearest group after
-legalization, in the slice after its clock tree and in the placed top
-(``runs/spares_r1.rst``).
+The farthest register is measured from the middle of its nearest group in
+each level's database after the clock tree (``runs/spares_r1.rst``).
 
 The flow lists every spare in ``reports/spares.csv`` of the level's build
 folder (group, kind, instance, master and place), at global placement, after

@@ -702,3 +702,25 @@ files the run used.
      - 0 (routing), DRC pass
      - 2,849 (cells)
      - clean_24499c7.rst
+   * - spares_r1
+     - lb_slice
+     - 1d9ace2
+     - clock tree, with 27 spare groups
+     - −2.3
+     - −9.9
+     - −13.7
+     - 
+     - 
+     - 9,969
+     - spares_r1.rst
+   * - spares_r1
+     - comacchio_lb
+     - 1d9ace2
+     - clock tree, with 16 spare groups
+     - −32.8
+     - −78.1
+     - −9.3
+     - 
+     - 
+     - 86,110
+     - spares_r1.rst

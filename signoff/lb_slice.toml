@@ -35,7 +35,7 @@ name = "fakeram_256x128"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps in scan flip-flops and stitches the four chains, so the RTL ties scan_out low"
+reason = "the layout swaps in scan flip-flops, adds spare flip-flops on the chains and stitches the four chains, so the RTL ties scan_out low"
 
 # PORT BUDGETS
 # 565 ps outside holds the slice to 250 ps inside (840 - 25 - 565)
