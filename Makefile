@@ -131,7 +131,7 @@ CTS_ENV_comacchio_lb = SLICE_CLOCK_LATENCY=$$(cat $(ABSTRACT)/lb_slice_latency_s
 cts-%: place-%
 	@$(STAGE) --name cts-$* \
 	  --stamp $(BUILD)/$*/stamps/cts --log $(BUILD)/$*/logs/cts.log \
-	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/cts.tcl flow/$*/cts.tcl $(wildcard flow/$*/repair.tcl) $(CTS_INPUTS_$*) \
+	  --inputs $(BUILD)/$*/4_place.odb $(SDC_$*) $(SHARED_TCL) flow/scripts/cts.tcl flow/scripts/cts_gates.tcl flow/$*/cts.tcl $(wildcard flow/$*/repair.tcl) $(CTS_INPUTS_$*) \
 	  --outputs $(BUILD)/$*/5_cts.odb \
 	  -- $(call stage_env,$*) $(CTS_ENV_$*) $(OPENROAD) flow/scripts/cts.tcl
 

@@ -336,21 +336,23 @@ proc trim_tree {} {
   set root_y [$port_box yMin]
 
   # One repeated line from a root buffer beside the port to each slice's
-  # clock pin, with a buffer at least every 70 um, since an unbuffered
-  # 300 um line on M5 took 270 ps.
-  set slice_root [insert_buffer_before $block $master slice_clock $::slice_pins $port_net $root_x $root_y]
+  # clock pin, since an unbuffered 300 um line on M5 took 270 ps. With a
+  # BUFx12f every 70 um the farthest slice was 248 ps from the root at SS;
+  # the line now takes an SLVT BUFx16f every 90 um.
+  set line_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set slice_root [insert_buffer_before $block $line_master slice_clock $::slice_pins $port_net $root_x $root_y]
   set root_net [[$slice_root findITerm Y] getNet]
   foreach pin $::slice_pins {
     set name [[$pin getInst] getName]
     lassign [$pin getAvgXY] found pin_x pin_y
     set end_x [expr {$pin_x - 3 * $dbu}]
     set length [expr {(abs($end_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($length / 70.0)))}]
+    set stages [expr {max(1, int(ceil($length / 90.0)))}]
     set feed $root_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set x [expr {round($root_x + ($end_x - $root_x) * $stage / double($stages))}]
       set y [expr {round($root_y + ($pin_y - $root_y) * $stage / double($stages))}]
-      set buffer [insert_buffer_before $block $master ${name}_clock_line_$stage [list $pin] $feed $x $y]
+      set buffer [insert_buffer_before $block $line_master ${name}_clock_line_$stage [list $pin] $feed $x $y]
       set feed [[$buffer findITerm Y] getNet]
     }
   }

@@ -34,8 +34,20 @@ set buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # A leaf of 7 sinks behind a gate reached 60.5 ps of slew at TT with the
 # automatic 50 um clusters (runs/signoff_r4.rst); 40 um keeps leaf wires shorter.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list $buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# GATED TREES AND BALANCE
+# The wire repair runs on the rebuilt tree. Run inside the tree builder, with
+# some of its buffers then removed by the rebuild, it left repair_design
+# stopping with ORD-2018.
+source $::env(FLOW_DIR)/scripts/cts_gates.tcl
+rebuild_gated_trees clk
+remove_delay_buffers clk
+fast_upper_levels clk
+balance_branches clk [[[ord::get_db_block] findInst clkbuf_regs_0_clk] findITerm A]
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # MEAN ARRIVAL AT THE REGISTERS
@@ -71,7 +83,7 @@ set taps {}
 foreach inst [$block getInsts] {
   # The delay buffers at the root come first in the tree and give the earliest taps
   set name [$inst getName]
-  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*_clk" $name]} continue
+  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*" $name]} continue
   set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
   lappend taps [list $inst [get_property $output arrival_max_rise]]
 }
