@@ -58,6 +58,12 @@ slice netlist (21 chains, 23,824 scan flops of which 248 are spares).
    * - slice area after tree (um2)
      - 9,901
      - 9,969
+   * - slice global route: overflow, wire length (um)
+     - 0, 402,535
+     - 0, 403,904
+   * - slice global route: setup WNS, worst setup slack, hold WNS (ps)
+     - 0.0, +1.3, −7.9
+     - 0.0, +4.7, −8.2
    * - top place: setup WNS, worst setup slack, hold WNS (ps)
      - 0.0, +74.1, −14.5
      - 0.0, +95.7, −14.5
@@ -96,7 +102,9 @@ Sign-off's logic and early checks were run on the databases after the tree
 
 The slice's worst hold after the tree is on input ports to configuration
 registers (``cfg_aging_interval[11]`` to ``u_engine.interval_q[11]``, −13.4
-ps), not on a spare. Routing, the ECO stages and the final database were not
-run with the spares, so whether the later repair closes these paths is not
+ps), not on a spare, and global routing's repair brings the slice back to the
+clean build's figures. Detailed routing of the slice was stopped in its third
+pass (3,213 violations after the second, against 3,006 in the clean build).
+The ECO stages and the final database were not run with the spares, so whether the later repair closes these paths is not
 known. For the same reason sign-off's routing, DRC, LVS, timing, power and IR
 checks, flat timing and ``scripts/check_physical.py`` were not run.
