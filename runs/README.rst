@@ -746,3 +746,25 @@ files the run used.
      - 
      - 86,110
      - spares_r1.rst
+   * - tree_r1
+     - lb_slice
+     - d5005a8
+     - clock tree stage alone, on the clean build's placement of 24499c7, 14 tree settings
+     - −5.0 to 0.0
+     - 
+     - +1.3 to +9.8
+     - 
+     - 
+     - 
+     - tree_r1.rst
+   * - share_r1
+     - comacchio_lb
+     - 989b46f
+     - timing sessions on the clean build's final top, with constraints for the slices' 440 ps share
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - share_r1.rst

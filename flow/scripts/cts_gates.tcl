@@ -6,6 +6,7 @@
 # gate has more than gate_fanout leaves, and the branches are balanced again
 # at the gates' clock inputs and at the root of the ungated tree.
 set gate_leaf_size 20
+set gate_leaf_span 40.0
 set gate_fanout 6
 set gate_leaf_buffer BUFx12f_ASAP7_75t_R
 set gate_root_buffer BUFx12f_ASAP7_75t_SL
@@ -70,15 +71,19 @@ proc pin_arrival {pin} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-# Splits a list of {item x y} on its longer side until each part is small
-proc split_by_place {members size} {
-  if {[llength $members] <= $size} { return [list $members] }
+# Splits a list of {item x y} on its longer side until each part has at
+# most size members and spans at most span um (width plus height)
+proc split_by_place {members size {span 1e9}} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $members] <= $size && $width + $height <= $span * $dbu} { return [list $members] }
+  if {[llength $members] < 2} { return [list $members] }
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_place [lrange $sorted 0 $half-1] $size] [split_by_place [lrange $sorted $half end] $size]]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $size $span] [split_by_place [lrange $sorted $half end] $size $span]]
 }
 
 proc centroid {members} {
@@ -133,7 +138,7 @@ proc rebuild_gated_trees {port} {
     set root_net [new_clock_buffer clock_gate_$index $::gate_root_buffer $gclk $x $y]
     incr added
     set members [lmap pin $sinks { concat [list $pin] [pin_location $pin] }]
-    set leaves [lmap cluster [split_by_place $members $::gate_leaf_size] { concat [list $cluster] [centroid $cluster] }]
+    set leaves [lmap cluster [split_by_place $members $::gate_leaf_size $::gate_leaf_span] { concat [list $cluster] [centroid $cluster] }]
     set branches [expr {[llength $leaves] <= $::gate_fanout ? [list $leaves] : [split_by_place $leaves $::gate_fanout]}]
     set leaf 0
     set middle 0
