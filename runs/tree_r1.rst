@@ -124,3 +124,66 @@ What the trials showed:
   clock group's power, with the same number of hold buffers.
 - None of the trees changed the 344 hold buffers on the request inputs; see
   below.
+
+Leaf span, input leaves and the top
+-----------------------------------
+
+With leaves cut by count alone, a leaf of the ``u_gate_s2`` tree spread far
+enough to give ``bucket0_s2[0]`` 90.0 ps of clock pin slew at SS on estimated
+wires, against 62.1 ps in the clean build, whose routed slice reads 46.8 ps
+at TT against sign-off's 60 ps. Leaves are now also cut until they span at
+most 40 um (width plus height); 24 um gave 60.4 ps but 914 leaf buffers and
+1,345 hold buffers.
+
+The input budget of the slice counts its minimum delay from the registers'
+mean arrival. A request register sat on a leaf of the ungated tree that took
+63 ps at FF and clocked it 35 ps after the budget's reference register, so
+each request bit took five or six BUFx2. The registers that the west inputs
+feed (151) now go on leaves of their own, each fed from the ungated tree
+where its registers come ``input_lead`` before the mean at SS. With a 10 ps
+lead the leaves landed within 10 ps of their target at SS, yet a request
+register still came 24 ps after the reference at FF; with 25 ps the request
+inputs' buffers fell from 347 to 311. A version that measured the leaves at
+FF with sign-off's arrival procedures stopped on a pin without an arrival
+and was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - mean (ps)
+     - clock power (mW)
+     - hold buffers (request inputs, other register inputs, scan)
+     - worst clock pin slew, SS (ps)
+   * - ``main2``
+     - as the flow at d5005a8
+     - 329.1
+     - 5.52
+     - 1,083 (347, 514, 90)
+     - 90.0
+   * - ``main3``
+     - leaves span at most 24 um
+     - 333.2
+     - 
+     - 1,345
+     - 60.4
+   * - ``main4``
+     - leaves span at most 40 um, input leaves 25 ps early (7eddcd4)
+     - 329.7
+     - 6.63
+     - 978 (294, 424, 181)
+     - 58.3
+
+The 40 um span costs power: it places 570 buffers below the gates against
+423, and the clock group comes to 6.63 mW against 6.43 mW in the clean
+build on these estimates.
+
+The top's tree stage ran on the clean build's placement with the slices'
+clean views (366.1 ps behind their pins): 45 gates rebuilt (493 buffers
+removed, 260 placed), the top's own registers at 410.9 ps against 499.3 ps,
+before the root delay that brings them to the slices. Its 2,988 hold
+buffers (1,289 on header inputs, 1,535 on other register inputs) compare
+with 3,032 in the clean build's tree stage. Holding the top's input
+registers 15 ps before the mean with the port-register procedure gave 3,272,
+and was left.

@@ -4,14 +4,19 @@
 # Every register clock pin of clk is traced back to the clock port. Each cell
 # on the way counts as one level, with its own delay (input to output) and
 # the wire delay into the next pin.
-source $::env(FLOW_DIR)/scripts/libraries.tcl
+# One corner a session, since an arrival property reads the worst of every
+# corner that is loaded
+source $::env(FLOW_DIR)/scripts/procs.tcl
+set corner $::env(TREE_CORNER)
+define_corners $corner
+set libs [expr {$corner eq "slow" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}]
+read_corner_liberty $corner $libs [expr {[info exists ::env(EARLY_VIEWS)] ? $::env(EARLY_VIEWS) : ""}]
 read_db $::env(TREE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set corner $::env(TREE_CORNER)
 if {[info exists ::env(TREE_SPEF)]} {
-  read_spef -corner $corner $::env(TREE_SPEF)
+  read_spef $::env(TREE_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5

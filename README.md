@@ -30,6 +30,14 @@ levels, the check cases, and both levels' views at SS, TT and FF against
 their databases, with that check's case. `make handoff` passes on the same
 build.
 
+**The head has moved on from that build.** Four changes for the next
+release rerun both levels: shorter clock trees (`runs/tree_r1.rst`), spare
+cells at both levels (`runs/spares_r1.rst`), the extracted wires read for
+each corner in every stage (`runs/corners_r1.rst`), and the top's sign-off
+reading the slices' early views at FF. No clean build has been made with
+them, so the figures below are still those of 24499c7 unless a row names a
+trial. TRIAL_SUMMARY
+
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
 folder, `signoff run signoff/lb_slice.toml --release` gives SIGNOFF PASS (28
@@ -137,21 +145,25 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 Each is explained in the record named.
 
-- The slice's request inputs keep three to six hold buffers each: their
-  registers hang on a slow leaf, 72 ps after the reference register at FF on
-  estimated wires (408 buffers in the clean build's slice). Neither a 40 ps
-  minimum input delay nor the top's port-register procedure removed them
-  (`runs/hold_buffers.rst`).
+- The slice's request inputs keep three to six hold buffers each (408 in the
+  clean build's slice, against the 600 that the next release aims at for
+  the whole slice). Leaves of their own fed 25 ps before the mean at SS take
+  the tree stage from 344 to 294 of them. With a 10 ps lead, a request
+  register still came 24 ps after the input budget's reference register at
+  FF (`runs/hold_buffers.rst`, `runs/tree_r1.rst`).
 - The top carries 3,888 hold buffers, 1,366 of them on its header inputs and
-  1,988 on other register inputs. Its trees are long (about 610 ps at SS), so
-  each port register pays about 30 ps of derate on its capture clock
-  (`runs/hold_buffers.rst`, `runs/clean_24499c7.rst`).
+  1,988 on other register inputs, against the 2,000 aimed at. The shorter
+  tree gives the top's tree stage about as many as before, and clocking the
+  input registers 15 ps early through the port-register procedure gave more
+  (3,272 against 2,988; `runs/tree_r1.rst`).
 - The top's flow holds each whole slice port path to 715 ps with the slice's
   views, not its own 440 ps share; only flat timing judges the share. In the
-  clean build the nearest path stands at 438 ps outside (`evt_*`).
-- Sign-off reads one Liberty file a corner, the late views, so its top-level
-  hold on the slices' outputs is up to 18 ps optimistic; the project's flat
-  timing covers it (`runs/views_r1.rst`).
+  clean build the nearest path stands at 438 ps outside (`evt_*`). Output
+  and input delays on the slices' pins time the share at the inputs within
+  a few ps but drop hold there, and read the outputs 21 to 66 ps optimistic
+  (`runs/share_r1.rst`).
+- Sign-off now gives the top's fast corner the slices' early views; on the
+  clean build of 24499c7 its top hold at FF stays +6.0 ps.
 - Mutant 96 (a counter's high bit) survives: it first differs after 67
   million learns. Mutant 93 is argued equivalent at the ports without a
   proof (`runs/bench_top_resets.rst`).
@@ -166,10 +178,10 @@ Each is explained in the record named.
   (`read_extracted_wires` in `flow/scripts/procs.tcl`). Read once, they
   reached the slow corner alone, so hold repair at FF in the ECO stages
   before the top's hold stage worked on other wires. The clean build and the
-  figures above predate the change, and no build has been made with it
-  (`runs/corners_r1.rst`).
-- Release 1.0 (6e4d39f) predates the top's new hold stage; the head has
-  passed `make signoff` but no `--release` run.
+  figures above predate the change (`runs/corners_r1.rst`).
+- Release 1.0 (6e4d39f) predates the top's new hold stage and the changes
+  above. Release 1.1 (shorter trees, fewer hold buffers, spare cells) has no
+  clean build yet.
 - The top's port register search is written twice, in the tree stage
   (`flow/comacchio_lb/cts.tcl`) and in `eco_ports.tcl`, and the tree stage
   (`flow/scripts/cts.tcl`) keeps its own register clock mean.
