@@ -768,3 +768,25 @@ files the run used.
      - 
      - 
      - share_r1.rst
+   * - trial_7eddcd4
+     - lb_slice
+     - 7eddcd4
+     - views and sign-off: 26 checks pass, clocks (port register skew) and record fail
+     - +6.5
+     - 0.0
+     - +3.1
+     - 
+     - 0 (routing), DRC pass
+     - 4,228 (cells)
+     - trial_7eddcd4.rst
+   * - trial_7eddcd4
+     - comacchio_lb
+     - 7eddcd4
+     - global route, then routing
+     - −11.0
+     - 
+     - +7.1
+     - 
+     - 
+     - 
+     - trial_7eddcd4.rst

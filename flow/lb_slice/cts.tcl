@@ -6,8 +6,12 @@ set tapped_macros {fakeram_*}
 # after it, so each request bit took three to six hold buffers. The
 # registers that these inputs feed go on leaves of their own, placed by the
 # registers and fed from the ungated tree where they come input_lead before
-# the mean at SS.
-set input_lead 25.0
+# the mean at SS. A leaf that no tap brings later than input_earliest
+# before the mean takes one delay buffer, since sign-off holds port
+# registers within 42 ps of the mean, and a 25 ps lead without that limit
+# left 19 of them up to 48 ps early.
+set input_lead 20.0
+set input_earliest 30.0
 set input_leaf_size 12
 
 proc input_registers {} {
@@ -120,9 +124,18 @@ proc trim_tree {} {
       if {$error < 6.0} break
     }
     [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    if {[leaf_arrival $insts] < [register_mean] - $::input_earliest} {
+      delay_pin [$buffer findITerm A] 1 ${buffer_name}_delay
+    }
     incr index
   }
   estimate_parasitics -placement
-  puts [format "Input registers: %d on %d leaves, %.1f ps against a mean of %.1f ps" [llength $registers] \
-    $index [leaf_arrival $registers] [register_mean]]
+  set mean [register_mean]
+  set earliest 1e9
+  foreach inst $registers {
+    set earliest [expr {min($earliest, [pin_arrival [$inst findITerm CLK]])}]
+  }
+  puts [format "Input registers: %d on %d leaves, %.1f ps against a mean of %.1f ps, earliest %.1f ps" \
+    [llength $registers] $index [leaf_arrival $registers] $mean $earliest]
 }

@@ -36,7 +36,21 @@ cells at both levels (`runs/spares_r1.rst`), the extracted wires read for
 each corner in every stage (`runs/corners_r1.rst`), and the top's sign-off
 reading the slices' early views at FF. No clean build has been made with
 them, so the figures below are still those of 24499c7 unless a row names a
-trial. TRIAL_SUMMARY
+trial. A trial build of 7eddcd4 (`runs/trial_7eddcd4.rst`) took
+the slice to its views and through sign-off. Its registers sit 292.8 ps
+behind its pin at SS (366.1 ps before, 280 ps aimed at) and 190.0 ps at FF
+(208.7 ps). Sign-off passed 26 checks and failed two: `clocks`, where 19
+input registers on leaves of their own came up to 48 ps before the mean
+(42 ps allowed), and `record`, on the slice's power. On the workload the
+slice's clock group rose from 1.20 to 2.15 mW, because the new balance
+delay sits on the part of the tree that switches every cycle. The head
+aims the input leaves 20 ps early and gives a leaf that comes more than
+30 ps early one delay buffer: on the trial's placement its tree stage puts
+the earliest input register 28.7 ps before the mean, with 1,063 hold
+buffers against 1,053. The top reached
+routing in that trial. At global route its register mean at SS on
+estimated wires is 496.5 ps (671.5 ps before), setup −11.0 ps (−30.3 ps),
+with 3,234 hold buffers (3,161).
 
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
