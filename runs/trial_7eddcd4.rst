@@ -101,6 +101,10 @@ BUFx12f.
      - 3,161 (1,349, 1,472, 275)
      - 3,234 (1,288, 1,726, 159)
 
+Detailed routing of the top ended with no violation in 1,254 s. The run was
+stopped in the top's first ECO stage, so the top's routed clock figures,
+its later stages, its views, its sign-off and flat timing were not reached.
+
 Power on the workload
 ---------------------
 

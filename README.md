@@ -18,8 +18,8 @@ merge in the east strip.
 
 ## Status
 
-One `make signoff` on a fresh clone, begun with no build folder and no
-stage held, gives SIGNOFF PASS at both levels, and the project's flat timing
+At 24499c7, one `make signoff` on a fresh clone, begun with no build folder
+and no stage held, gives SIGNOFF PASS at both levels, and the project's flat timing
 of the assembly passes at SS and FF in `func` and `shift`
 (`runs/clean_24499c7.rst`). The clone began at f5e4d3d and was moved to
 24499c7, whose only flow change is the top's hold stage, before that stage
@@ -47,8 +47,9 @@ delay sits on the part of the tree that switches every cycle. The head
 aims the input leaves 20 ps early and gives a leaf that comes more than
 30 ps early one delay buffer: on the trial's placement its tree stage puts
 the earliest input register 28.7 ps before the mean, with 1,063 hold
-buffers against 1,053. The top reached
-routing in that trial. At global route its register mean at SS on
+buffers against 1,053. The top was routed in that trial with no router
+violation and stopped in its first ECO stage. At global route its register
+mean at SS on
 estimated wires is 496.5 ps (671.5 ps before), setup −11.0 ps (−30.3 ps),
 with 3,234 hold buffers (3,161).
 
