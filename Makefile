@@ -334,10 +334,6 @@ pictures: place-comacchio_lb final-comacchio_lb
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 	convert $(BUILD)/lb_slice/reports/final.png -resize 420x -colors 32 runs/lb_slice_final.png
 	convert $(BUILD)/comacchio_lb/reports/final.png -resize 240x -colors 32 runs/comacchio_lb_final.png
-	env QT_QPA_PLATFORM=offscreen RESULT_DIR=$(BUILD)/lb_slice PICTURE_RESOLUTION=0.1 \
-	  openroad -no_init -no_splash -exit flow/scripts/clock_picture.tcl
-	env QT_QPA_PLATFORM=offscreen RESULT_DIR=$(BUILD)/comacchio_lb PICTURE_RESOLUTION=0.25 \
-	  openroad -no_init -no_splash -exit flow/scripts/clock_picture.tcl
 	convert $(BUILD)/lb_slice/reports/clock.png -resize 420x -colors 32 runs/lb_slice_clock.png
 	convert $(BUILD)/comacchio_lb/reports/clock.png -resize 240x -colors 32 runs/comacchio_lb_clock.png
 

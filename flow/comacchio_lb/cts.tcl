@@ -141,44 +141,6 @@ proc relocate_clock_leaves {} {
 # should bring them to the mean, early ones behind one more buffer, measured
 # again after each round.
 set port_window 20.0
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set skip {clk hclk rst_n hresetn test_mode scan_en}
-  set found {}
-  foreach direction {INPUT OUTPUT} {
-    set queue {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getIoType] ne $direction || $name in $skip} continue
-      if {[string match scan_* $name] || [string match ahb_* $name]} continue
-      if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
-    }
-    set seen {}
-    while {[llength $queue]} {
-      set net [lindex $queue end]
-      set queue [lrange $queue 0 end-1]
-      if {[dict exists $seen [$net getId]]} continue
-      dict set seen [$net getId] 1
-      foreach pin [$net getITerms] {
-        if {$direction eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
-        set inst [$pin getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set master_name [$master getName]
-        if {[string match ICG* $master_name]} continue
-        if {[$inst findITerm CLK] ne "NULL"} {
-          if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
-          continue
-        }
-        foreach next [$inst getITerms] {
-          if {$direction eq "INPUT" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
-          if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} { lappend queue [$next getNet] }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
 
 proc sta_pin {inst pin} {
   return [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"]
@@ -241,7 +203,7 @@ proc undo_insert {buffer sinks former} {
 proc align_port_registers {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set registers [port_registers]
+  set registers [port_registers {INPUT OUTPUT} {clk hclk rst_n hresetn test_mode scan_en scan_* ahb_*}]
   set offsets [port_offsets $registers]
   set index 0
   for {set round 0} {$round < 6} {incr round} {

@@ -28,47 +28,6 @@ proc arrival_of {inst pin} {
   return [get_property $found arrival_max_rise]
 }
 
-# Registers on the paths from and to the header and result ports. The tree
-# stage (flow/comacchio_lb/cts.tcl) holds the same search.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set skip {clk hclk rst_n hresetn test_mode scan_en}
-  set found {}
-  foreach direction {INPUT OUTPUT} {
-    set queue {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getIoType] ne $direction || $name in $skip} continue
-      if {[string match scan_* $name] || [string match ahb_* $name]} continue
-      if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
-    }
-    set seen {}
-    while {[llength $queue]} {
-      set net [lindex $queue end]
-      set queue [lrange $queue 0 end-1]
-      if {[dict exists $seen [$net getId]]} continue
-      dict set seen [$net getId] 1
-      foreach pin [$net getITerms] {
-        if {$direction eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
-        set inst [$pin getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set master_name [$master getName]
-        if {[string match ICG* $master_name]} continue
-        if {[$inst findITerm CLK] ne "NULL"} {
-          if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
-          continue
-        }
-        foreach next [$inst getITerms] {
-          if {$direction eq "INPUT" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
-          if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} { lappend queue [$next getNet] }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 # The clock gate above a register, through buffers only, or ""
 proc gate_above {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -98,7 +57,7 @@ proc port_report {registers label} {
 }
 
 # THE GATES
-set registers [port_registers]
+set registers [port_registers {INPUT OUTPUT} {clk hclk rst_n hresetn test_mode scan_en scan_* ahb_*}]
 port_report $registers before
 set mean [register_clock_mean max]
 set groups {}

@@ -14,38 +14,6 @@ set input_lead 20.0
 set input_earliest 30.0
 set input_leaf_size 12
 
-proc input_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} continue
-    if {[$bterm getName] in {clk rst_n scan_en} || [string match scan_* [$bterm getName]]} continue
-    if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
-  }
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-      if {[$inst findITerm CLK] ne "NULL"} {
-        if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 proc leaf_arrival {insts} {
   set total 0.0
   foreach inst $insts {
@@ -56,19 +24,11 @@ proc leaf_arrival {insts} {
 
 proc trim_tree {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set registers [input_registers]
+  set registers [port_registers INPUT {clk rst_n scan_en scan_*}]
   set members [lmap inst $registers { concat [list $inst] [pin_location [$inst findITerm CLK]] }]
   set clusters [split_by_place $members $::input_leaf_size]
 
-  # Taps of the ungated tree, with their arrivals
-  set taps {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*" $name]} continue
-    lappend taps [list $inst [pin_arrival [$inst findITerm Y]]]
-  }
-
+  set taps [ungated_taps]
   set target [expr {[register_mean] - $::input_lead}]
   set index 0
   foreach cluster $clusters {
@@ -87,43 +47,7 @@ proc trim_tree {} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    # As for the SRAM taps: the first try measures what the leaf adds, and
-    # each later one picks the tap that this offset calls for
-    set offset 40.0
-    set best ""
-    set best_error 1e9
-    set tried {}
-    for {set try 0} {$try < 5} {incr try} {
-      set choice ""
-      set choice_cost 1e9
-      foreach tap $taps {
-        lassign $tap tap_inst arrival
-        if {[lsearch -exact $tried $tap_inst] >= 0} continue
-        lassign [$tap_inst getLocation] tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival + $offset - $target) + 0.1 * $distance}]
-        if {$cost < $choice_cost} {
-          set choice_cost $cost
-          set choice $tap
-        }
-      }
-      if {$choice eq ""} break
-      lassign $choice tap_inst tap_arrival
-      lappend tried $tap_inst
-      set tap_net [[$tap_inst findITerm Y] getNet]
-      [$buffer findITerm A] connect $tap_net
-      estimate_parasitics -placement
-      set arrival [leaf_arrival $insts]
-      set offset [expr {$arrival - $tap_arrival}]
-      set error [expr {abs($arrival - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $tap_net
-      }
-      [$buffer findITerm A] disconnect
-      if {$error < 6.0} break
-    }
-    [$buffer findITerm A] connect $best
+    connect_to_tap $buffer $x $y $taps $target 40.0 5 6.0 [list leaf_arrival $insts] $buffer_name
     estimate_parasitics -placement
     if {[leaf_arrival $insts] < [register_mean] - $::input_earliest} {
       delay_pin [$buffer findITerm A] 1 ${buffer_name}_delay

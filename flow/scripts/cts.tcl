@@ -79,14 +79,7 @@ close $mean_file
 # before the registers' mean. This meets most of the SRAM's 50 ps input hold
 # and gives its read path the same time.
 set sram_offset 60.0
-set taps {}
-foreach inst [$block getInsts] {
-  # The delay buffers at the root come first in the tree and give the earliest taps
-  set name [$inst getName]
-  if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*" $name]} continue
-  set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-  lappend taps [list $inst [get_property $output arrival_max_rise]]
-}
+set taps [ungated_taps]
 
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
@@ -104,43 +97,8 @@ foreach entry $srams {
   $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
   $buffer setPlacementStatus PLACED
 
-  # The first try takes the nearest tap and measures what the buffer and its
-  # wires add; each later try picks the tap that this offset says is right.
-  set offset 60.0
-  set best ""
-  set best_error 1e9
-  set tried {}
-  for {set try 0} {$try < 6} {incr try} {
-    set choice ""
-    set choice_cost 1e9
-    foreach tap $taps {
-      lassign $tap tap_inst arrival
-      if {[lsearch -exact $tried $tap_inst] >= 0} continue
-      lassign [$tap_inst getLocation] tx ty
-      set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
-      set cost [expr {abs($arrival + $offset - $target) + 0.1 * $distance}]
-      if {$cost < $choice_cost} {
-        set choice_cost $cost
-        set choice $tap
-      }
-    }
-    lassign $choice tap_inst tap_arrival
-    lappend tried $tap_inst
-    set tap_net [[$tap_inst findITerm Y] getNet]
-    [$buffer findITerm A] connect $tap_net
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set offset [expr {$arrival - $tap_arrival}]
-    puts [format "%s try %d: tap %s at %.1f ps gives %.1f ps" [$inst getName] $try [$tap_inst getName] $tap_arrival $arrival]
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $tap_net
-    }
-    [$buffer findITerm A] disconnect
-    if {$error < 10.0} break
-  }
-  [$buffer findITerm A] connect $best
+  connect_to_tap $buffer $x $y $taps $target 60.0 6 10.0 \
+    [list get_property [get_pins [$inst getName]/clk] arrival_max_rise] [$inst getName]
   incr index
 }
 

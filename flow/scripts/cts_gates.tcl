@@ -108,6 +108,62 @@ proc new_clock_buffer {name master feed x y} {
   return $net
 }
 
+# TAPS OF THE UNGATED TREE
+# Outputs of the register tree's buffers and of the delay buffers at its
+# root, with their arrivals; the delay buffers give the earliest taps
+proc ungated_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*" $name]} continue
+    lappend taps [list $inst [pin_arrival [$inst findITerm Y]]]
+  }
+  return $taps
+}
+
+# Feeds a new buffer at x y from the tap that brings measure (a command that
+# returns the arrival it serves) nearest target. The first try takes the tap
+# that offset, a guess of what the buffer and its wires add, calls for and
+# measures that offset; each later try uses the offset measured.
+proc connect_to_tap {buffer x y taps target offset tries good measure label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_error 1e9
+  set tried {}
+  for {set try 0} {$try < $tries} {incr try} {
+    set choice ""
+    set choice_cost 1e9
+    foreach tap $taps {
+      lassign $tap tap_inst arrival
+      if {[lsearch -exact $tried $tap_inst] >= 0} continue
+      lassign [$tap_inst getLocation] tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival + $offset - $target) + 0.1 * $distance}]
+      if {$cost < $choice_cost} {
+        set choice_cost $cost
+        set choice $tap
+      }
+    }
+    if {$choice eq ""} break
+    lassign $choice tap_inst tap_arrival
+    lappend tried $tap_inst
+    set tap_net [[$tap_inst findITerm Y] getNet]
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set arrival [{*}$measure]
+    set offset [expr {$arrival - $tap_arrival}]
+    puts [format "%s try %d: tap %s at %.1f ps gives %.1f ps" $label $try [$tap_inst getName] $tap_arrival $arrival]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $tap_net
+    }
+    [$buffer findITerm A] disconnect
+    if {$error < $good} break
+  }
+  [$buffer findITerm A] connect $best
+}
+
 # REBUILD
 # Buffers are destroyed before their nets. The other order stopped the
 # repair that follows with ORD-2018.

@@ -68,3 +68,47 @@ proc fill_and_connect {} {
   global_connect
   check_placement
 }
+
+# PORT REGISTERS
+# Registers that the level's ports reach through logic alone, in the given
+# directions, leaving out the ports whose names match skip
+proc port_registers {directions skip} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach direction $directions {
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getIoType] ne $direction} continue
+      set skipped 0
+      foreach pattern $skip {
+        if {[string match $pattern $name]} { set skipped 1 }
+      }
+      if {$skipped} continue
+      if {[$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach pin [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match ICG* [$master getName]]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$pin getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$direction eq "INPUT" ? ![$next isOutputSignal] : ![$next isInputSignal]} continue
+          if {[$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND}} { lappend queue [$next getNet] }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}

@@ -197,7 +197,6 @@ Each is explained in the record named.
 - Release 1.0 (6e4d39f) predates the top's new hold stage and the changes
   above. Release 1.1 (shorter trees, fewer hold buffers, spare cells) has no
   clean build yet.
-- The top's port register search is written twice, in the tree stage
-  (`flow/comacchio_lb/cts.tcl`) and in `eco_ports.tcl`, and the tree stage
-  (`flow/scripts/cts.tcl`) keeps its own register clock mean.
-  `scripts/check_views.tcl` reads the views with a Liberty loop of its own.
+- The tree stage (`flow/scripts/cts.tcl`) keeps its own register clock
+  mean beside `register_clock_mean`, and `scripts/check_views.tcl` reads the
+  views with a Liberty loop of its own.
