@@ -78,6 +78,9 @@ net of 94 loads (``net3646``, a BUFx10 after the ECO's full reroute), where
 sign-off's slack and electrical checks passed; that difference was not
 looked into.
 
+``runs/lb_slice_clock.png`` is this trial's final slice with only its
+clock nets drawn.
+
 The top
 -------
 
