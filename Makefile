@@ -354,17 +354,25 @@ include handoff.mk
 # Both levels to GDS, the sign-off command at each, then the project's own
 # checks. Every step runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv.
+# runs/signoff.csv. The slice's sign-off runs beside the top's stages, and
+# the top's beside the own checks, each on half the cores; the top's
+# sign-off starts once the slice's has ended, since it reads its report.
 include checks.mk flat.mk
 
 OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
   check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases \
   check-views check-views-case
+SIDE_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 
 .PHONY: signoff
-signoff: final-lb_slice abstract-lb_slice final-comacchio_lb abstract-comacchio_lb
-	@failed=""; \
-	signoff run signoff/lb_slice.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lb_slice || failed="$$failed signoff:lb_slice"; \
-	signoff run signoff/comacchio_lb.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/comacchio_lb || failed="$$failed signoff:comacchio_lb"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+signoff: final-lb_slice abstract-lb_slice
+	@failed=""; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/lb_slice.toml -j $(SIDE_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lb_slice \
+	  > $(BUILD)/signoff/lb_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-comacchio_lb abstract-comacchio_lb || failed="$$failed flow:comacchio_lb"; \
+	wait $$slice || failed="$$failed signoff:lb_slice"; cat $(BUILD)/signoff/lb_slice.log; \
+	signoff run signoff/comacchio_lb.toml -j $(SIDE_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/comacchio_lb \
+	  > $(BUILD)/signoff/comacchio_lb.log 2>&1 & top=$$!; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory NUM_CORES=$(SIDE_CORES) $$check || failed="$$failed $$check"; done; \
+	wait $$top || failed="$$failed signoff:comacchio_lb"; cat $(BUILD)/signoff/comacchio_lb.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all passed"

@@ -321,7 +321,7 @@ report_state "after the clock edits"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 report_state "after repair"
 
 # SLOW WIRES ON FAILING PATHS

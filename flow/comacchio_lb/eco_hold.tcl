@@ -29,7 +29,7 @@ set statuses [lock_placement]
 # path with less setup slack than the routed wires of its nets can take. At
 # a 5 ps hold margin alone, buffers on slice inputs with 2 ps of setup to
 # spare left setup at -4.2 ps after routing.
-repair_timing -hold -hold_margin 6 -setup_margin 8
+repair_hold -hold_margin 6 -setup_margin 8
 puts "HOLD: after repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1

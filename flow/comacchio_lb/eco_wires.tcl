@@ -39,7 +39,7 @@ read_extracted_wires $::env(RESULT_DIR)/6_wires_before.spef
 puts "WIRES: shift-mode hold before repair"
 report_worst_slack -min -digits 1
 set statuses [lock_placement]
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 puts "WIRES: shift-mode hold after repair"
 report_worst_slack -min -digits 1
 set added [place_new_cells $statuses]

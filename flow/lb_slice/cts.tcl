@@ -7,7 +7,7 @@ set tapped_macros {fakeram_*}
 # registers that these inputs feed go on leaves of their own, placed by the
 # registers and fed from the ungated tree where they come input_lead before
 # the mean at SS. A leaf that no tap brings later than input_earliest
-# before the mean takes one delay buffer, since sign-off holds port
+# before the mean takes a delay cell of about 30 ps, since sign-off holds port
 # registers within 42 ps of the mean, and a 25 ps lead without that limit
 # left 19 of them up to 48 ps early.
 set input_lead 20.0
@@ -50,7 +50,7 @@ proc trim_tree {} {
     connect_to_tap $buffer $x $y $taps $target 40.0 5 6.0 [list leaf_arrival $insts] $buffer_name
     estimate_parasitics -placement
     if {[leaf_arrival $insts] < [register_mean] - $::input_earliest} {
-      delay_pin [$buffer findITerm A] 1 ${buffer_name}_delay
+      delay_pin [$buffer findITerm A] 30.0 ${buffer_name}_delay
     }
     incr index
   }

@@ -10,7 +10,15 @@ set gate_leaf_span 40.0
 set gate_fanout 6
 set gate_leaf_buffer BUFx12f_ASAP7_75t_R
 set gate_root_buffer BUFx12f_ASAP7_75t_SL
-set delay_buffer BUFx12f_ASAP7_75t_R
+# Cells of the balance chains, with their delay at SS in place (ps). The
+# chains toggle on every edge ahead of the gates, so their bulk is the kit's
+# delay cells, about 2 uW each at SS where a BUFx12f of 25 ps takes 6.7; a
+# BUFx12f ends each chain of more than delay_tail_delay + 9 ps, since its
+# output is a tap that an SRAM or an input leaf can load.
+set delay_cells {HB4xp67_ASAP7_75t_R 114 HB3xp67_ASAP7_75t_R 93 HB2xp67_ASAP7_75t_R 74
+  HB1xp67_ASAP7_75t_R 55 BUFx2_ASAP7_75t_R 35 BUFx2_ASAP7_75t_SL 17}
+set delay_tail BUFx12f_ASAP7_75t_R
+set delay_tail_delay 25
 
 proc clock_output {inst} {
   foreach pin [$inst getITerms] {
@@ -115,7 +123,7 @@ proc ungated_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match "clkbuf*_clk_regs" $name] && ![string match "delaybuf_*" $name]} continue
+    if {![string match "clkbuf*_clk_regs" $name] && !([string match "delaybuf_*" $name] && [[$inst getMaster] getName] eq $::delay_tail)} continue
     lappend taps [list $inst [pin_arrival [$inst findITerm Y]]]
   }
   return $taps
@@ -298,21 +306,43 @@ proc branch_arrivals {port} {
 }
 
 # Delay buffers in front of a pin, placed beside it
-proc delay_pin {pin count name} {
+proc delay_pin {pin need name} {
   lassign [pin_location $pin] x y
-  for {set step 0} {$step < $count} {incr step} {
+  # The delay cells go in first, so that the tail buffer drives the pin
+  set cells {}
+  if {$need > 9.0 + $::delay_tail_delay} {
+    set need [expr {$need - $::delay_tail_delay}]
+    set tail 1
+  } else {
+    set tail 0
+  }
+  while {$need > 9.0 && [llength $cells] < 4} {
+    set chosen ""
+    foreach {master delay} $::delay_cells {
+      if {$delay <= $need + 8.0} { set chosen $master; break }
+    }
+    if {$chosen eq ""} break
+    lappend cells $chosen
+    set need [expr {$need - [dict get $::delay_cells $chosen]}]
+  }
+  if {$tail} { lappend cells $::delay_tail }
+  set step 0
+  foreach master $cells {
     set feed [$pin getNet]
     $pin disconnect
-    $pin connect [new_clock_buffer ${name}_$step $::delay_buffer $feed $x $y]
+    $pin connect [new_clock_buffer ${name}_$step $master $feed $x $y]
+    incr step
   }
+  return $step
 }
 
-# Each branch earlier than the latest takes whole delay buffers at its
-# input. The target stays at the first round's latest branch, since a
-# buffer can overshoot by half its delay.
+# Each branch earlier than the latest takes a delay chain at its input, and
+# later rounds add to the chains that fell short. The target stays at the
+# first round's latest branch. A gate's own buffers in RVT in place of SLVT
+# (a former fine step) added 15 to 45 ps on the extracted estimate, past the
+# target, so the chains alone balance.
 proc balance_branches {port ungated_pin} {
-  set step_delay 25.0
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set arrivals [branch_arrivals $port]
     if {$round == 0} { set latest [tcl::mathfunc::max {*}[dict values $arrivals]] }
@@ -326,34 +356,15 @@ proc balance_branches {port ungated_pin} {
     }
     set changed 0
     dict for {pin arrival} $arrivals {
-      set count [expr {int(round(($latest - $arrival) / $step_delay))}]
-      if {$count < 1} continue
       if {$pin eq "ungated"} { set pin $ungated_pin }
-      delay_pin $pin $count delaybuf_${round}_[incr ::delay_index]
-      incr changed
+      if {[delay_pin $pin [expr {$latest - $arrival}] delaybuf_${round}_[incr ::delay_index]]} { incr changed }
     }
     if {!$changed} break
   }
 
-  # Fine step: a gate's own buffers in RVT in place of SLVT add a few ps
   estimate_parasitics -placement
   set arrivals [branch_arrivals $port]
-  set slowed 0
-  dict for {pin arrival} $arrivals {
-    if {$pin eq "ungated" || $latest - $arrival < 5.0} continue
-    set gclk [clock_output [$pin getInst]]
-    lassign [clock_subtree $gclk] buffers sinks
-    foreach buffer $buffers {
-      set master [[$buffer getMaster] getName]
-      if {[string match *_75t_SL $master]} {
-        $buffer swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_R} $master]]
-      }
-    }
-    incr slowed
-  }
-  estimate_parasitics -placement
-  set arrivals [branch_arrivals $port]
-  puts [format "Clock branches, %d gates slowed in RVT: from %.1f to %.1f ps" $slowed \
+  puts [format "Clock branches, balanced: from %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 set delay_index 0

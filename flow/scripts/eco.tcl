@@ -20,11 +20,18 @@ set block [ord::get_db_block]
 # INPUT HOLD BUFFERS
 # The port registers sit ahead of the reference register, so the inputs
 # carry six or seven hold buffers and miss setup at SS, while hold at FF has
-# 20 to 35 ps left. Hold buffers are taken off each failing input path while
-# a buffer's 30 ps at SS is needed and its 12 ps at FF can be spared.
+# 20 to 35 ps left. Hold cells are taken off each failing input path while
+# a cell's delay at SS is needed and its delay at FF can be spared: 30 and
+# 12 ps for a BUFx2, 70 and 30 ps for the HB2xp67 delay cell.
 set margin 5.0
-set buffer_slow 30.0
-set buffer_fast 12.0
+set hold_cell_delays {HB2xp67 {70.0 30.0} BUFx2 {30.0 12.0}}
+proc hold_cell_delay {name} {
+  set master [get_property [get_cells $name] ref_name]
+  dict for {prefix delays} $::hold_cell_delays {
+    if {[string match ${prefix}_* $master]} { return $delays }
+  }
+  return {30.0 12.0}
+}
 set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
   lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
@@ -49,11 +56,14 @@ foreach {end setup} $failing {
     }
     set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
   }
-  set needed [expr {int(ceil(($margin - $setup) / $buffer_slow))}]
-  set spare [expr {int(floor(($hold - $margin) / $buffer_fast))}]
-  set count [expr {min($needed, $spare, [llength $chain])}]
-  if {$count <= 0} continue
-  foreach name [lrange $chain 0 [expr {$count - 1}]] {
+  set gained 0.0
+  set spent 0.0
+  foreach name $chain {
+    if {$gained >= $margin - $setup} break
+    lassign [hold_cell_delay $name] slow fast
+    if {$spent + $fast > $hold - $margin} break
+    set gained [expr {$gained + $slow}]
+    set spent [expr {$spent + $fast}]
     if {$name ni $removed} {
       lappend removed $name
     }
@@ -71,7 +81,7 @@ global_route -start_incremental
 # REPAIR ON EXTRACTED WIRES
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 

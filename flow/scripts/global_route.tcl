@@ -19,7 +19,7 @@ write_guides $::env(RESULT_DIR)/route.guide
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement
 global_route -start_incremental

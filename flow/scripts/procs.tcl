@@ -112,3 +112,17 @@ proc port_registers {directions skip} {
   }
   return [dict values $found]
 }
+
+# HOLD REPAIR IN TWO PASSES
+# The first pass may take the kit's HB2xp67 delay cell, which gives about
+# twice a BUFx2's delay at FF (34 against 17 ps, 74 against 35 at SS) in the
+# same area, so a path needs half the cells. The second pass, with buffers
+# only, mends what the coarser cell could not take within the setup margin.
+# repair_timing takes one hold cell a pass, the best delay for its area.
+set ::hold_delay_cells {*/HB2xp67_ASAP7_75t_R}
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  repair_timing -hold {*}$args
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -hold {*}$args
+}
