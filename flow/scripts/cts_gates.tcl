@@ -119,11 +119,16 @@ proc new_clock_buffer {name master feed x y} {
 # TAPS OF THE UNGATED TREE
 # Outputs of the register tree's buffers and of the delay buffers at its
 # root, with their arrivals; the delay buffers give the earliest taps
+# A tap's new load slows every register below it, so the trunk of the
+# register tree (more than tap_sinks registers below) is no tap.
+set tap_sinks 200
 proc ungated_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match "clkbuf*_clk_regs" $name] && !([string match "delaybuf_*" $name] && [[$inst getMaster] getName] eq $::delay_tail)} continue
+    lassign [clock_subtree [clock_output $inst]] buffers sinks
+    if {[llength $sinks] > $::tap_sinks} continue
     lappend taps [list $inst [pin_arrival [$inst findITerm Y]]]
   }
   return $taps
