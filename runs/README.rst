@@ -790,3 +790,47 @@ files the run used.
      - 
      - 
      - trial_7eddcd4.rst
+   * - tree_r2
+     - lb_slice
+     - 6f88c63, bf0b166
+     - clock tree stage alone, on the trial placement of 7eddcd4: balance chains of delay cells, taps, HB2xp67 hold pass
+     - −35.1 to +6.9
+     - 
+     - −0.5 to +8.7
+     - 
+     - 
+     - 
+     - tree_r2.rst
+   * - tree_r2
+     - comacchio_lb
+     - 6f88c63
+     - clock tree stage alone, on the trial placement of 7eddcd4
+     - −29.3 to −1.1
+     - 
+     - −23.6 to −14.6
+     - 
+     - 
+     - 
+     - tree_r2.rst
+   * - trial_bf0b166
+     - lb_slice
+     - bf0b166
+     - views and sign-off: 27 checks pass, record (power) fails
+     - +5.3
+     - 0.0
+     - +5.6
+     - 
+     - 0 (routing), DRC pass
+     - 4,191 (cells)
+     - trial_bf0b166.rst
+   * - trial_bf0b166
+     - comacchio_lb
+     - bf0b166
+     - global route, then routing, on the slice views of 7eddcd4
+     - −12.2
+     - 
+     - +9.2
+     - 
+     - 0 (routing)
+     - 
+     - trial_bf0b166.rst

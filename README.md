@@ -36,22 +36,22 @@ cells at both levels (`runs/spares_r1.rst`), the extracted wires read for
 each corner in every stage (`runs/corners_r1.rst`), and the top's sign-off
 reading the slices' early views at FF. No clean build has been made with
 them, so the figures below are still those of 24499c7 unless a row names a
-trial. A trial build of 7eddcd4 (`runs/trial_7eddcd4.rst`) took
-the slice to its views and through sign-off. Its registers sit 292.8 ps
-behind its pin at SS (366.1 ps before, 280 ps aimed at) and 190.0 ps at FF
-(208.7 ps). Sign-off passed 26 checks and failed two: `clocks`, where 19
-input registers on leaves of their own came up to 48 ps before the mean
-(42 ps allowed), and `record`, on the slice's power. On the workload the
-slice's clock group rose from 1.20 to 2.15 mW, because the new balance
-delay sits on the part of the tree that switches every cycle. The head
-aims the input leaves 20 ps early and gives a leaf that comes more than
-30 ps early one delay buffer: on the trial's placement its tree stage puts
-the earliest input register 28.7 ps before the mean, with 1,063 hold
-buffers against 1,053. The top was routed in that trial with no router
-violation and stopped in its first ECO stage. At global route its register
-mean at SS on
-estimated wires is 496.5 ps (671.5 ps before), setup −11.0 ps (−30.3 ps),
-with 3,234 hold buffers (3,161).
+trial. A trial build of 7eddcd4 (`runs/trial_7eddcd4.rst`) raised the
+slice's clock group on the workload from 1.20 to 2.15 mW, since its balance
+chains of BUFx12f sat ahead of the gates and switched every cycle, and
+failed the slice's port-register skew. The head (`runs/tree_r2.rst`)
+balances with chains of delay cells that end in one BUFx12f tap, leaves the
+register tree's trunk out of the taps, and repairs hold in two passes, the
+first with the HB2xp67 delay cell. A trial build of bf0b166
+(`runs/trial_bf0b166.rst`) took the slice through sign-off: 27 checks pass,
+port-register skew 39.6 ps at SS, setup +5.3 ps and hold +5.6 ps, registers
+288.0 ps behind the pin at SS (366.1 ps in the clean build, 280 aimed at)
+and 187.6 ps at FF, 823 hold cells (1,092) and 26,247 cells. It fails
+`record` on power: 29.03 against 28.36 mW, with the clock group at 1.82 mW
+(1.20) and the combinational group at 0.732 mW (0.751). On the same flow
+the top, run on the older slice views, reached global route with setup
+−12.2 ps, hold +9.2 ps and 2,126 hold cells (3,234 in the trial of
+7eddcd4), and routed with no violation.
 
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
@@ -160,17 +160,20 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 Each is explained in the record named.
 
-- The slice's request inputs keep three to six hold buffers each (408 in the
-  clean build's slice, against the 600 that the next release aims at for
-  the whole slice). Leaves of their own fed 25 ps before the mean at SS take
-  the tree stage from 344 to 294 of them. With a 10 ps lead, a request
-  register still came 24 ps after the input budget's reference register at
-  FF (`runs/hold_buffers.rst`, `runs/tree_r1.rst`).
-- The top carries 3,888 hold buffers, 1,366 of them on its header inputs and
-  1,988 on other register inputs, against the 2,000 aimed at. The shorter
-  tree gives the top's tree stage about as many as before, and clocking the
-  input registers 15 ps early through the port-register procedure gave more
-  (3,272 against 2,988; `runs/tree_r1.rst`).
+- Hold cells: the clean build carries 1,092 in the slice and 3,888 at the
+  top, against the 600 and 2,000 that the next release aims at. With the
+  HB2xp67 pass the slice trial of bf0b166 ends at 823 (154 on the request
+  inputs, 409 on other register inputs, 215 on scan paths), and the top's
+  global route at 2,126; the top's later stages add more. The count falls
+  because each cell gives twice the delay, not because less delay is needed
+  (`runs/tree_r2.rst`, `runs/trial_bf0b166.rst`).
+- Clock power: on the workload the slice trial of bf0b166 reads 1.82 mW in
+  the clock group, against 1.20 mW in the clean build; the BUFx12f chain
+  ends and the gates' own SLVT buffers hold most of the difference. The
+  combinational group is lower (0.732 against 0.751 mW). The top's groups
+  have not been measured on a routed build of this flow.
+- The slice's registers sit 288.0 ps behind its pin at SS in the trial of
+  bf0b166, against the 280 ps aimed at.
 - The top's flow holds each whole slice port path to 715 ps with the slice's
   views, not its own 440 ps share; only flat timing judges the share. In the
   clean build the nearest path stands at 438 ps outside (`evt_*`). Output
