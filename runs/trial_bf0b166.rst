@@ -117,7 +117,17 @@ The top on the flow of bf0b166
    * - router violations after routing
      - 0
      - 0
+   * - first ECO: setup, hold on extracted wires before repair
+     - stopped in this stage
+     - −49.9, −51.2 ps
+   * - first ECO: hold cells after it, router violations
+     - 
+     - 2,379 (874 on header inputs, 1,308 on other register inputs), 0
 
 The top's mean follows the slices' 292.8 ps of the older views; with this
-slice's 288.0 ps it would come about 5 ps earlier. The run was still in its
-first ECO stage when this record was written.
+slice's 288.0 ps it would come about 5 ps earlier. The first ECO stage
+repaired to +10.1 ps setup and +10.0 ps hold on its own estimate and routed
+with no violation; the run was in the second ECO stage when this record
+was written, so the top's final hold cell count is not known. The first
+ECO adds 253 hold cells to the 2,126 of global route, and the later stages
+add more, so the top is likely to end above the 2,000 aimed at.
