@@ -124,7 +124,7 @@ after the other, the same steps took 30 to 34 minutes.
 |---|---|
 | `make final-lb_slice`, `make abstract-lb_slice` | the slice to GDS through its ECO and threshold-swap stages, and its LEF and Liberty views |
 | `make final-comacchio_lb` | the top to GDS on the slice's views, through its two ECO rounds on the routed database, the slow-wire stage, the channel repeaters, the port-register clock gates and hold on the slices' outputs |
-| `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks |
+| `make signoff` | both levels to GDS, the sign-off command at both, and the project's own checks; the slice's sign-off runs beside the top's stages and the top's beside the own checks, each on half of `NUM_CORES` |
 | `make flat-timing` | flat timing of the top with the four slices, SS and FF, `func` and `shift` |
 | `make check-scan-LEVEL`, `check-fourstate`, `check-physical-LEVEL`, `check-cases` | scan shift simulation, four-state run, utilization, SLVT share, skew and clock slew, and each check on its bad input |
 | `make check-views`, `check-views-case` | each level's Liberty views against its own database's timing at SS, TT and FF, its LEF against its DEF, and the check on a view with one arc changed |
@@ -200,6 +200,11 @@ Each is explained in the record named.
 - Release 1.0 (6e4d39f) predates the top's new hold stage and the changes
   above. Release 1.1 (shorter trees, fewer hold buffers, spare cells) has no
   clean build yet.
+- `make signoff` runs the slice's sign-off beside the top's stages and the
+  top's beside the own checks. That recipe has run only with a stand-in for
+  the sign-off command and no top build (it ran both sign-offs, the checks
+  at half the cores, and reported the top's failed flow); no full build has
+  used it yet.
 - The tree stage (`flow/scripts/cts.tcl`) keeps its own register clock
   mean beside `register_clock_mean`, and `scripts/check_views.tcl` reads the
   views with a Liberty loop of its own.
