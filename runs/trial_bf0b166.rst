@@ -75,6 +75,11 @@ Sign-off of the slice gave 27 checks passed and one failed:
            fail power_mw: 29.026, recorded as 28.364 (within 0.567)
    SIGNOFF FAIL lb_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+On the same final database, ``make check-scan-lb_slice`` passed (four
+chains of 1,274 to 1,275 flops, 54 of them spares) and ``make
+check-physical-lb_slice`` passed: 53.4% utilization with the SRAMs (52 +/-
+3% aimed at), 14.8% SLVT, clock pin slew at most 50.2 ps at TT.
+
 Sign-off's power by cell class (``scripts/power_classes.py`` on each run's
 ``power/instances.tsv``, mW at SS on the workload):
 
