@@ -117,9 +117,9 @@ proc new_clock_buffer {name master feed x y} {
 }
 
 # TAPS OF THE UNGATED TREE
-# Outputs of the register tree's buffers and of the delay buffers at its
-# root, with their arrivals; the delay buffers give the earliest taps
-# A tap's new load slows every register below it, so the trunk of the
+# Outputs of the register tree's buffers and of the balance chains' tail
+# buffers (at the gates and at the tree's root), with their arrivals. A
+# tap's new load slows every register below it, so the trunk of the
 # register tree (more than tap_sinks registers below) is no tap.
 set tap_sinks 200
 proc ungated_taps {} {
