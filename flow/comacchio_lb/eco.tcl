@@ -318,9 +318,9 @@ report_state "after the clock edits"
 # after it. It clones no gates, since a cloned gate can be a clock gate: one
 # that an earlier stage's repair had cloned in the return lines had 607 ps
 # of slew at its test enable after the first round.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_legal -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_legal -slew_margin 10 -cap_margin 10
 repair_hold -hold_margin 10
 report_state "after repair"
 

@@ -124,7 +124,7 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design_legal
 repair_timing -setup -setup_margin 10
 repair_hold -hold_margin 10
 detailed_placement

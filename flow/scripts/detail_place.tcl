@@ -16,7 +16,7 @@ estimate_parasitics -placement
 if {$static_ports ne ""} {
   unset_case_analysis $static_ports
 }
-repair_design
+repair_design_legal
 if {$static_ports ne ""} {
   set_case_analysis 0 $static_ports
 }

@@ -79,7 +79,7 @@ if {[llength $removed]} {
 global_route -start_incremental
 
 # REPAIR ON EXTRACTED WIRES
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_legal -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold -hold_margin 5
 detailed_placement

@@ -17,7 +17,7 @@ write_guides $::env(RESULT_DIR)/route.guide
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_legal -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold -hold_margin 10
 detailed_placement

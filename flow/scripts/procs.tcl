@@ -120,6 +120,19 @@ proc port_registers {directions skip} {
 # only, mends what the coarser cell could not take within the setup margin.
 # repair_timing takes one hold cell a pass, the best delay for its area.
 set ::hold_delay_cells {*/HB2xp67_ASAP7_75t_R}
+# A wire repeater that lands in a channel between the slices, where there are
+# no rows, can lie beyond the resizer's legalizing search of 500 sites from the
+# nearest row (DPL-0036). The placement is then legalized with a search as
+# wide as a slice, which puts the repeater at the channel's mouth.
+proc repair_design_legal {args} {
+  if {[catch {repair_design {*}$args} message]} {
+    if {![string match "*DPL-0036*" $message]} { error $message }
+    puts "repair_design: legalizing again after DPL-0036"
+    detailed_placement -max_displacement {2700 200}
+    check_placement
+  }
+}
+
 proc repair_hold {args} {
   unset_dont_use [get_lib_cells $::hold_delay_cells]
   repair_timing -hold {*}$args
