@@ -51,12 +51,26 @@ LIBS_SLOW_comacchio_lb := $(call corner_libs,SS) $(ABSTRACT)/lb_slice_slow.lib
 LIBS_FAST_comacchio_lb := $(call corner_libs,FF) $(ABSTRACT)/lb_slice_fast.lib
 EARLY_VIEWS_comacchio_lb := $(ABSTRACT)/lb_slice_slow_early.lib $(ABSTRACT)/lb_slice_fast_early.lib
 
+# SLICE BUDGET VIEW
+# With BUDGET_VIEW=1 the top's own stages time the slices with a copy of the
+# late SS view whose boundary setup and clock-to-output arcs carry the
+# slice's 250 ps, so that the 715 ps bound of the top's SDC holds the top's
+# own part to 440 ps. Hold, the early views and the FF view stay real, and
+# the top's views, checks and sign-off keep the real view.
+BUDGET_VIEW ?= 0
+BUDGET_DIR  := $(BUILD)/lb_slice/budget
+ifeq ($(BUDGET_VIEW),1)
+STAGE_LIBS_SLOW_comacchio_lb   := $(call corner_libs,SS) $(BUDGET_DIR)/lb_slice_slow.lib
+STAGE_EARLY_VIEWS_comacchio_lb := $(BUDGET_DIR)/lb_slice_slow_early.lib $(ABSTRACT)/lb_slice_fast_early.lib
+floorplan-comacchio_lb: budget-view-lb_slice
+endif
+
 # Environment of every OpenROAD stage of a level
 stage_env = env QT_QPA_PLATFORM=offscreen LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
   RESULT_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1)) \
   TECH_LEF=$(TECH_LEF) "CELL_LEFS=$(LEFS_$(1))" \
-  "LIBS_SLOW=$(LIBS_SLOW_$(1))" "LIBS_FAST=$(LIBS_FAST_$(1))" \
-  "DONT_USE_CELLS=$(DONT_USE_CELLS)" "EARLY_VIEWS=$(EARLY_VIEWS_$(1))"
+  "LIBS_SLOW=$(or $(STAGE_LIBS_SLOW_$(1)),$(LIBS_SLOW_$(1)))" "LIBS_FAST=$(LIBS_FAST_$(1))" \
+  "DONT_USE_CELLS=$(DONT_USE_CELLS)" "EARLY_VIEWS=$(or $(STAGE_EARLY_VIEWS_$(1)),$(EARLY_VIEWS_$(1)))"
 
 stage_dirs = @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/stamps
 
@@ -95,7 +109,8 @@ floorplan-%:
 	$(call stage_dirs,$*)
 	@$(STAGE) --name floorplan-$* \
 	  --stamp $(BUILD)/$*/stamps/floorplan --log $(BUILD)/$*/logs/floorplan.log \
-	  --inputs $(BUILD)/$*/1_synth.v $(SDC_$*) $(filter $(BUILD)/%,$(LEFS_$*) $(LIBS_SLOW_$*) $(LIBS_FAST_$*) $(EARLY_VIEWS_$*)) \
+	  --inputs $(BUILD)/$*/1_synth.v $(SDC_$*) $(filter $(BUILD)/%,$(LEFS_$*) $(LIBS_SLOW_$*) $(LIBS_FAST_$*) $(EARLY_VIEWS_$*) \
+	    $(STAGE_LIBS_SLOW_$*) $(STAGE_EARLY_VIEWS_$*)) \
 	    $(SHARED_TCL) flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl \
 	    flow/$*/floorplan.tcl \
 	  --outputs $(BUILD)/$*/2_floorplan.odb \
@@ -272,6 +287,36 @@ abstract-slow-lb_slice abstract-fast-lb_slice abstract-typical-lb_slice: abstrac
 	  -- $(call stage_env,lb_slice) LB_TIMING_VIEWS=1 VIEW_CORNER=$* \
 	    "VIEW_LIBS=$(call view_libs_lb_slice,$*)" \
 	    $(OPENROAD) flow/scripts/abstract.tcl
+
+# The budget copy of the slow view is written from the routed slice: its
+# mean register clock arrival, midway between early and late as flat timing
+# splits the port paths, and the pieces of each boundary net inside it
+# (scripts/slice_budget_figures.tcl, scripts/budget_view.py).
+budget-view-lb_slice: abstract-slow-lb_slice
+	@mkdir -p $(BUDGET_DIR)
+	@$(STAGE) --name budget-view-lb_slice \
+	  --stamp $(BUDGET_DIR)/stamp --log $(BUDGET_DIR)/budget_view.log \
+	  --inputs $(BUILD)/lb_slice/final.odb $(ABSTRACT)/lb_slice_slow.spef $(ABSTRACT)/lb_slice_slow.lib \
+	    $(ABSTRACT)/lb_slice_slow_early.lib $(SDC_lb_slice) flow/scripts/procs.tcl \
+	    scripts/slice_budget_figures.tcl scripts/budget_view.py \
+	  --outputs $(BUDGET_DIR)/lb_slice_figures_slow.txt $(BUDGET_DIR)/lb_slice_slow.lib $(BUDGET_DIR)/lb_slice_slow_early.lib \
+	  -- bash -c '$(call stage_env,lb_slice) LB_TIMING_VIEWS=1 FIGURES_DB=$(BUILD)/lb_slice/final.odb \
+	      FIGURES_SPEF=$(ABSTRACT)/lb_slice_slow.spef FIGURES=$(BUDGET_DIR)/lb_slice_figures_slow.txt \
+	      $(OPENROAD) scripts/slice_budget_figures.tcl && \
+	    $(PYTHON) scripts/budget_view.py $(ABSTRACT)/lb_slice_slow.lib $(BUDGET_DIR)/lb_slice_figures_slow.txt \
+	      $(BUDGET_DIR)/lb_slice_slow.lib && \
+	    cp $(ABSTRACT)/lb_slice_slow_early.lib $(BUDGET_DIR)/lb_slice_slow_early.lib'
+
+# A view in which a boundary input has lost its setup arc must be refused
+.PHONY: budget-view-case
+budget-view-case: budget-view-lb_slice
+	@mkdir -p $(BUDGET_DIR)/case
+	$(PYTHON) tests/cases/view_setup_dropped.py $(ABSTRACT)/lb_slice_slow.lib \
+	  $(BUDGET_DIR)/case/lb_slice_slow.lib cfg_inject setup_rising
+	! $(PYTHON) scripts/budget_view.py $(BUDGET_DIR)/case/lb_slice_slow.lib $(BUDGET_DIR)/lb_slice_figures_slow.txt \
+	  $(BUDGET_DIR)/case/lb_slice_slow_budget.lib 2> $(BUDGET_DIR)/case/budget_view.txt
+	grep -q "cfg_inject has 0 setup_rising arcs on clk" $(BUDGET_DIR)/case/budget_view.txt
+	@echo "budget-view-case: the generator refuses a view without a boundary setup arc"
 
 # TOP VIEWS
 abstract-comacchio_lb: abstract-slow-comacchio_lb abstract-fast-comacchio_lb abstract-typical-comacchio_lb

@@ -834,3 +834,36 @@ files the run used.
      - 0 (routing)
      - 
      - trial_bf0b166.rst
+   * - share_r2
+     - comacchio_lb
+     - 4b73899 with the budget view
+     - global route with the slice's budget view (``BUDGET_VIEW=1``) on the slice views of trial_bf0b166; the view checked against flat timing on the clean build
+     - −27.9 (budget view), 0.0 (real view)
+     - −63.8
+     - +7.1
+     - 
+     - 
+     - 
+     - share_r2.rst
+   * - clean_4b73899
+     - lb_slice
+     - 4b73899
+     - make signoff from no build folder, for release 1.1: SIGNOFF PASS, 27 checks (``--record``, not committed)
+     - +5.3
+     - 0.0
+     - +5.6
+     - 
+     - 0 (routing), DRC pass
+     - 4,191 (cells)
+     - clean_4b73899.rst
+   * - clean_4b73899
+     - comacchio_lb
+     - 4b73899
+     - stopped in global route (DPL-0036 in ``repair_design``, a repeater in a channel); no release
+     - −31.4 (tree stage)
+     - −79.3
+     - −15.4
+     - 
+     - 
+     - 
+     - clean_4b73899.rst
