@@ -179,7 +179,14 @@ Each is explained in the record named.
   clean build the nearest path stands at 438 ps outside (`evt_*`). Output
   and input delays on the slices' pins time the share at the inputs within
   a few ps but drop hold there, and read the outputs 21 to 66 ps optimistic
-  (`runs/share_r1.rst`).
+  (`runs/share_r1.rst`). A budget copy of the slice's slow view
+  (`BUDGET_VIEW=1`, off by default) makes the top's 715 ps bound hold its
+  own part, and at global route it took the trial's worst `cfg_*` and
+  `evt_*` from 12 and 85 ps over the share to 92 and 11 ps inside it, by
+  flat timing's split. The top's check then also carries 40 to 74 ps of
+  clock variation at both ends that flat timing counts in the 125 ps margin,
+  so the stage read −27.9 ps against it; nothing past global route has run
+  with it (`runs/share_r2.rst`).
 - Sign-off now gives the top's fast corner the slices' early views; on the
   clean build of 24499c7 its top hold at FF stays +6.0 ps.
 - Mutant 96 (a counter's high bit) survives: it first differs after 67
@@ -199,12 +206,14 @@ Each is explained in the record named.
   figures above predate the change (`runs/corners_r1.rst`).
 - Release 1.0 (6e4d39f) predates the top's new hold stage and the changes
   above. Release 1.1 (shorter trees, fewer hold buffers, spare cells) has no
-  clean build yet.
+  clean build yet. The clean build of 4b73899 signed off the slice and
+  stopped in the top's global-route stage on a repeater that
+  `repair_design` put in a row-less channel (DPL-0036), which 5190de9
+  legalizes again with a wider search (`runs/clean_4b73899.rst`).
 - `make signoff` runs the slice's sign-off beside the top's stages and the
-  top's beside the own checks. That recipe has run only with a stand-in for
-  the sign-off command and no top build (it ran both sign-offs, the checks
-  at half the cores, and reported the top's failed flow); no full build has
-  used it yet.
+  top's beside the own checks. In the clean build of 4b73899 the slice's
+  sign-off ran beside the top's stages and passed; the top's sign-off and
+  the own checks beside it have not run on a finished top.
 - The tree stage (`flow/scripts/cts.tcl`) keeps its own register clock
   mean beside `register_clock_mean`, and `scripts/check_views.tcl` reads the
   views with a Liberty loop of its own.
