@@ -80,8 +80,11 @@ Fix
 ---
 
 ``repair_design_legal`` (``flow/scripts/procs.tcl``, commit ``5190de9``)
-catches DPL-0036 from ``repair_design`` alone, legalizes with a search of
-2,700 sites and 200 rows, and checks the placement. Every ``repair_design``
+catches DPL-0036 from ``repair_design`` alone, legalizes again with
+``detailed_placement -max_displacement {2700 200}``, and checks the
+placement. The displacement is in microns, so the search spans the die
+(the log reads +/- 50000 sites and 740 rows), and the legalizer takes the
+nearest free site. Every ``repair_design``
 call of the flow uses it. On the stopped stage's input it moved
 ``wire8763`` to x = 23.6 um, at the west strip's edge, and left one slew
 miss (``u_slice2/scan_in[1]``, 60.08 ps against 60), as the earlier builds

@@ -122,8 +122,9 @@ proc port_registers {directions skip} {
 set ::hold_delay_cells {*/HB2xp67_ASAP7_75t_R}
 # A wire repeater that lands in a channel between the slices, where there are
 # no rows, can lie beyond the resizer's legalizing search of 500 sites from the
-# nearest row (DPL-0036). The placement is then legalized with a search as
-# wide as a slice, which puts the repeater at the channel's mouth.
+# nearest row (DPL-0036). The placement is then legalized again with a search
+# over the whole die (the displacement is in microns), which moves the
+# repeater to the nearest row at the channel's mouth.
 proc repair_design_legal {args} {
   if {[catch {repair_design {*}$args} message]} {
     if {![string match "*DPL-0036*" $message]} { error $message }
