@@ -109,6 +109,26 @@ dict for {name offsets} $groups {
   dict set changed [$best getName] 1
 }
 
+# BUFFERS LEFT WITHOUT LOADS
+# A gate that was the only load of its former net leaves that net's buffer
+# driving nothing, and the router stops on its unguided output (DRT-0222).
+# Such buffers are taken out, up the chain to a net that still has loads.
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    puts "PORTS: [$buffer getName] drives nothing after the moves and is taken out"
+    dict unset changed [$net getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    dict set changed [$input getName] 1
+    set net $input
+  }
+}
+
 # ROUTING
 # The changed clock nets routed again on the top's own layers
 if {[dict size $changed]} {
