@@ -53,15 +53,29 @@ the top, run on the older slice views, reached global route with setup
 −12.2 ps, hold +9.2 ps and 2,126 hold cells (3,234 in the trial of
 7eddcd4), and routed with no violation.
 
+**Release 1.1 is not made.** The clean build of 4b73899
+(`runs/clean_4b73899.rst`), begun for it with no build folder, signed off
+the slice with the figures of the trial of bf0b166 and stopped in the top's
+global route, where `repair_design` put a repeater in a channel without
+rows. 5190de9 legalizes such a repeater again with a wider search, and
+6d5fdcd takes out the buffers that the port register stage leaves driving
+nothing. On that build's slice the top then ran to GDS with the head's flow
+(`runs/trial_5190de9.rst`): `clk` insertion 453.9 ps at SS and 255.0 ps at
+FF (607.4 and 331.5 ps in the clean build of 24499c7), 2,642 hold cells
+(3,888), and setup −11.7 ps at its final stage, on the enable of a header
+clock gate whose clock the port register stage had moved earlier. One port
+register stands 72 ps before the mean at SS, against the 42 ps of sign-off.
+Both must be fixed before a clean build of the head can make the release.
+
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
 folder, `signoff run signoff/lb_slice.toml --release` gives SIGNOFF PASS (28
 checks) and `signoff run signoff/comacchio_lb.toml --release` gives SIGNOFF
 PASS (29 checks), with `signoff/pending` empty, and `make handoff` collects
-the hand-off views in `build/handoff`. The head differs from it in the top's
-hold stage alone: 52 buffers where release 1.0 has 16, and hold at FF of
+the hand-off views in `build/handoff`. The clean build of 24499c7 differs
+from it in the top's hold stage alone: 52 buffers where release 1.0 has 16, and hold at FF of
 +6.0 ps at the top and +4.3 ps flat, against +2.3 ps. No `--release` run has
-been made at the head.
+been made since. `runs/releases.rst` lists the releases' figures.
 
 ### Exit criteria
 
@@ -162,18 +176,23 @@ Each is explained in the record named.
 
 - Hold cells: the clean build carries 1,092 in the slice and 3,888 at the
   top, against the 600 and 2,000 that the next release aims at. With the
-  HB2xp67 pass the slice trial of bf0b166 ends at 823 (154 on the request
-  inputs, 409 on other register inputs, 215 on scan paths), and the top's
-  global route at 2,126; the top's later stages add more. The count falls
-  because each cell gives twice the delay, not because less delay is needed
-  (`runs/tree_r2.rst`, `runs/trial_bf0b166.rst`).
+  HB2xp67 pass the slice ends at 823 (154 on the request inputs, 409 on
+  other register inputs, 215 on scan paths), and the top in the trial of
+  5190de9 at 2,642 (826 on header inputs, 1,582 on other register inputs).
+  The count falls mostly because each cell gives twice the delay, not
+  because less delay is needed (`runs/tree_r2.rst`,
+  `runs/trial_bf0b166.rst`, `runs/trial_5190de9.rst`).
+- In the trial of 5190de9 the top's final stage misses setup by 11.7 ps on
+  the enable of `u_header_in.g_quarter[0].u_gate.u_icg`, whose clock the
+  port register stage moved about 22 ps earlier without timing the enable,
+  and one port register stands 72 ps before the mean at SS (42 allowed).
 - Clock power: on the workload the slice trial of bf0b166 reads 1.82 mW in
   the clock group, against 1.20 mW in the clean build; the BUFx12f chain
   ends and the gates' own SLVT buffers hold most of the difference. The
   combinational group is lower (0.732 against 0.751 mW). The top's groups
   have not been measured on a routed build of this flow.
 - The slice's registers sit 288.0 ps behind its pin at SS in the trial of
-  bf0b166, against the 280 ps aimed at.
+  bf0b166 and the clean build of 4b73899, against the 280 ps aimed at.
 - The top's flow holds each whole slice port path to 715 ps with the slice's
   views, not its own 440 ps share; only flat timing judges the share. In the
   clean build the nearest path stands at 438 ps outside (`evt_*`). Output
