@@ -191,3 +191,117 @@ its pin (views, SS / FF).
 The pictures ``runs/lb_slice_clock.png`` (the slice of 4b73899) and
 ``runs/comacchio_lb_clock.png`` (this trial) show each level's clock nets
 over its placed cells, from ``flow/scripts/picture.tcl``.
+
+Sign-off and flat timing
+------------------------
+
+The top's sign-off ran without the checks that read only the RTL and the
+bench (no RTL changed), in two parts beside each other, each with an output
+folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/comacchio_lb.toml -j 6 --only placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,structure,size,equiv,lvs,crossings,goals
+   signoff run signoff/comacchio_lb.toml -j 2 --only drc
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 478 s
+           fail slew/func/SS: 1 pins over; worst u_slice2/clk 0.05651 ns (at most 0.05)
+   PASS  slack        36 of 36 items passed, 479 s
+   FAIL  clocks       15 of 16 items passed, 706 s
+           fail port_skew/func/SS/clk: 0.062644 ns (at most 0.042), u_return.res_hit$_DFF_P_/CLK at 0.3567, mean 0.4194; 1 of 457 port registers over
+   SIGNOFF FAIL comacchio_lb (not signed off): 18 passed; failed: clocks, electrical, goals; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, drc, rebuilt, faults, record
+
+``goals`` failed only because the bench did not run in this part, so its
+throughput and latency figures were missing. The DRC part had not ended
+when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - clean build of 24499c7
+     - this trial
+   * - ``clk`` insertion, SS / TT / FF (sign-off's mean)
+     - 607.4 / 430.5 / 331.5 ps
+     - 419.4 / 302.0 / 237.4 ps
+   * - setup at SS, hold at FF
+     - +5.8, +6.0 ps
+     - +4.0, +4.3 ps
+   * - port register skew at SS (at most 42 ps)
+     - 27.1 ps
+     - 62.6 ps, ``u_return.res_hit`` (fails)
+   * - slew at the slices' clock pins, SS (at most 50 ps)
+     - 
+     - 56.5 ps at ``u_slice2/clk`` (fails)
+   * - cells, cell area
+     - 19,796, 2,848.6 um2
+     - 18,752, 2,756.6 um2
+   * - hold cells
+     - 3,888
+     - 2,642
+   * - power on the workload, clock group, combinational group
+     - 139.01, 2.368, 2.082 mW
+     - 141.65, 2.633, 1.780 mW
+   * - static IR drop, VDD / VSS
+     - 1.51% / 1.64%
+     - 1.54% / 1.68%
+
+The top's own timing passes at its level; its setup miss at the final
+stage (−11.7 ps) is not one in sign-off, which times the gate's enable
+with its own gating-check setup. The flat timing of the assembly fails:
+
+.. code-block:: text
+
+   mode    setup WNS SS  setup TNS SS  hold WNS FF  hold TNS FF  setup WNS FF  hold WNS SS
+   func           -25.6         -28.7         -2.8        -11.4         172.9         17.1
+   shift          353.8           0.0          7.5          0.0         567.5         17.1
+
+     func SS: top 419.4, u_slice0 448.1 (+28.7), u_slice1 440.4 (+21.0), u_slice2 477.0 (+57.6), u_slice3 446.6 (+27.2)
+     func FF: top 237.3, u_slice0 304.8 (+67.5), u_slice1 290.5 (+53.2), u_slice2 298.9 (+61.6), u_slice3 291.7 (+54.4)
+
+Eleven slice port paths stand over their 440 ps outside share at SS
+(``u_slice3/cfg_aging_interval[12]`` 493 ps, ``u_slice0/rsp_valid``
+475 ps), since the top's stages hold only the whole path to 715 ps
+(``runs/share_r2.rst``). The slices' registers now come 21 to 58 ps after
+the top's mean at SS and 53 to 68 ps after it at FF, against 60 ps: the
+feed lines are SLVT BUFx16f and the trim buffers RVT BUFx12f, balanced at
+SS on estimated wires, and the top's shorter tree scales between the
+corners differently from the lines.
+
+Power by cell class (``scripts/power_classes.py`` on sign-off's
+``power/instances.tsv``, the clean build of 24499c7 first):
+
+.. code-block:: text
+
+   class                          cells       mW  leak mW   cells       mW  leak mW
+   tree: balance delay cells         49    0.345    0.000     133    0.449    0.002
+   tree: gated buffers                0    0.000    0.000     282    0.774    0.038
+   tree: SRAM taps                    3    0.051    0.000       3    0.051    0.000
+   tree: slice feed lines            29    0.255    0.000      20    0.295    0.003
+   tree: root delays                  8    0.051    0.000       4    0.027    0.000
+   tree: other buffers              258    0.518    0.006     210    0.663    0.011
+   tree: clock gates                 46    0.035    0.000      46    0.035    0.000
+   hold cells                      3888    0.492    0.006    2642    0.199    0.003
+   spare cells                        0    0.000    0.000     304    0.043    0.003
+
+The tree's cells take 1.04 mW more (2.29 against 1.26 mW), most of it in
+the gates' own buffers, and the hold cells 0.29 mW less. So the clock group
+rises and the combinational group falls, at the top as in the slice.
+
+What this leaves for release 1.1
+--------------------------------
+
+- Port register skew: ``u_return.res_hit`` 62.6 ps before the mean.
+- Slew at ``u_slice2/clk``: 56.5 ps, on the line that now ends in a channel
+  repeater.
+- The slices' registers against the top's mean: up to 67.5 ps at FF.
+- Flat setup at SS (−25.6 ps) and hold at FF (−2.8 ps), with eleven slice
+  port paths over their share.
+- Hold cells 2,642 at the top (2,000 aimed at) and clock power above the
+  clean build at both levels.
+
+None of these was worked on in this session. The DRC part of sign-off and
+the own checks other than flat timing were not finished or not run on this
+trial.
