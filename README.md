@@ -60,12 +60,15 @@ global route, where `repair_design` put a repeater in a channel without
 rows. 5190de9 legalizes such a repeater again with a wider search, and
 6d5fdcd takes out the buffers that the port register stage leaves driving
 nothing. On that build's slice the top then ran to GDS with the head's flow
-(`runs/trial_5190de9.rst`): `clk` insertion 453.9 ps at SS and 255.0 ps at
-FF (607.4 and 331.5 ps in the clean build of 24499c7), 2,642 hold cells
-(3,888), and setup −11.7 ps at its final stage, on the enable of a header
-clock gate whose clock the port register stage had moved earlier. One port
-register stands 72 ps before the mean at SS, against the 42 ps of sign-off.
-Both must be fixed before a clean build of the head can make the release.
+(`runs/trial_5190de9.rst`): `clk` insertion 419.4 ps at SS and 237.4 ps at
+FF by sign-off (607.4 and 331.5 ps in the clean build of 24499c7), 2,642
+hold cells (3,888), setup +4.0 ps and hold +4.3 ps at the top. Its sign-off
+fails on one port register 62.6 ps before the mean (42 allowed) and on
+56.5 ps of slew at `u_slice2/clk` (50 allowed), and flat timing fails
+(setup −25.6 ps at SS, hold −2.8 ps at FF), with eleven slice port paths
+over their 440 ps share and the slices' registers up to 67.5 ps after the
+top's mean at FF. These must be fixed before a clean build of the head can
+make the release.
 
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
@@ -182,10 +185,13 @@ Each is explained in the record named.
   The count falls mostly because each cell gives twice the delay, not
   because less delay is needed (`runs/tree_r2.rst`,
   `runs/trial_bf0b166.rst`, `runs/trial_5190de9.rst`).
-- In the trial of 5190de9 the top's final stage misses setup by 11.7 ps on
-  the enable of `u_header_in.g_quarter[0].u_gate.u_icg`, whose clock the
-  port register stage moved about 22 ps earlier without timing the enable,
-  and one port register stands 72 ps before the mean at SS (42 allowed).
+- In the trial of 5190de9 the top fails sign-off's port register skew
+  (`u_return.res_hit`, 62.6 ps before the mean) and the slew at
+  `u_slice2/clk` (56.5 ps), and flat timing (−25.6 ps setup, −2.8 ps hold),
+  with the slices 21 to 68 ps after the top's mean. Its final stage also
+  reads −11.7 ps on the enable of `u_header_in.g_quarter[0].u_gate.u_icg`,
+  whose clock the port register stage moved about 22 ps earlier without
+  timing the enable; sign-off's own gating check passes there.
 - Clock power: on the workload the slice trial of bf0b166 reads 1.82 mW in
   the clock group, against 1.20 mW in the clean build; the BUFx12f chain
   ends and the gates' own SLVT buffers hold most of the difference. The
