@@ -867,3 +867,14 @@ files the run used.
      - 
      - 
      - clean_4b73899.rst
+   * - trial_5190de9
+     - comacchio_lb
+     - 5190de9, the port stage of 6d5fdcd
+     - to GDS on the slice of clean_4b73899; sign-off without the RTL checks: fails port register skew (62.6 ps) and ``u_slice2/clk`` slew; flat timing fails (−25.6 / −2.8 ps)
+     - +4.0 (flat −25.6)
+     - 
+     - +4.3 (flat −2.8)
+     - 
+     - 0 (routing); DRC not finished
+     - 2,757 (cells)
+     - trial_5190de9.rst

@@ -54,4 +54,14 @@ slice's view latency from its view stage.
 
 Release 1.1 has not been made. Its first clean build, of 4b73899, signed
 off the slice and stopped in the top's global route
-(``runs/clean_4b73899.rst``).
+(``runs/clean_4b73899.rst``). With the two fixes that followed, the top ran
+to GDS on that slice in a trial (``runs/trial_5190de9.rst``): 419.4 /
+237.4 ps of insertion at SS / FF, 2,642 hold cells (826 on header inputs,
+1,582 on other register inputs), 18,752 cells and 304 spares, 141.65 mW
+(clock group 2.633, combinational 1.780 mW), setup +4.0 and hold +4.3 ps,
+but it fails sign-off's port register skew and a slice clock pin's slew,
+and flat timing (−25.6 ps setup at SS, −2.8 ps hold at FF). The slice of
+that build stands at 288.0 / 187.6 ps behind its pin, 823 hold cells (154,
+409, 215 on request inputs, other register inputs and scan paths), 53.4%
+utilization, 29.03 mW (clock group 1.822, combinational 0.732 mW), setup
++5.3 and hold +5.6 ps, IR drop 0.49% and 0.48%.
