@@ -293,9 +293,16 @@ rises and the combinational group falls, at the top as in the slice.
 What this leaves for release 1.1
 --------------------------------
 
-- Port register skew: ``u_return.res_hit`` 62.6 ps before the mean.
-- Slew at ``u_slice2/clk``: 56.5 ps, on the line that now ends in a channel
-  repeater.
+- Port register skew: ``u_return.res_hit`` 62.6 ps before the mean. Its
+  clock runs through ``wire6544``, the repeater of a 218.7 um clock wire
+  that the first ECO stage fed from ``clknet_1_0_1_clk_regs``, 37.9 ps
+  earlier, to bring its 15 registers nearer the mean; that move does not
+  look at the port registers below it, and ``port_clock_pull_0`` then
+  hangs ``res_hit`` alone from the earlier net (382.6 ps at SS without
+  derates).
+- Slew at ``u_slice2/clk``: 56.5 ps at SS, where the line to the pin now
+  ends in ``channel_repeater_4`` (BUFx12f, RVT) from the repeater stage,
+  behind five RVT trim buffers.
 - The slices' registers against the top's mean: up to 67.5 ps at FF.
 - Flat setup at SS (−25.6 ps) and hold at FF (−2.8 ps), with eleven slice
   port paths over their share.
