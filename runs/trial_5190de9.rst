@@ -298,8 +298,8 @@ What this leaves for release 1.1
   that the first ECO stage fed from ``clknet_1_0_1_clk_regs``, 37.9 ps
   earlier, to bring its 15 registers nearer the mean; that move does not
   look at the port registers below it, and ``port_clock_pull_0`` then
-  hangs ``res_hit`` alone from the earlier net (382.6 ps at SS without
-  derates).
+  hangs ``res_hit`` alone from the earlier net (382.6 ps at its pin as the
+  capture clock of a hold path at SS).
 - Slew at ``u_slice2/clk``: 56.5 ps at SS, where the line to the pin now
   ends in ``channel_repeater_4`` (BUFx12f, RVT) from the repeater stage,
   behind five RVT trim buffers.
