@@ -309,6 +309,13 @@ What this leaves for release 1.1
 - Hold cells 2,642 at the top (2,000 aimed at) and clock power above the
   clean build at both levels.
 
-None of these was worked on in this session. The DRC part of sign-off and
-the own checks other than flat timing were not finished or not run on this
-trial.
+On the same databases ``make check-scan-comacchio_lb`` passed (21 of 21
+chains, 23,824 flops, 248 of them spares) and ``make
+check-physical-comacchio_lb`` passed. The physical check judges the slices'
+registers against the top's mean only in ``func`` at SS (−36.3 ps there);
+at FF it reads −63.9 ps, which it does not judge, and which flat timing
+puts at up to 67.5 ps.
+
+None of these was worked on further. The four-state run, the check cases,
+the view checks and ``make handoff`` were not run on this trial, and the
+DRC part of sign-off had not ended when this record was written.

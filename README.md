@@ -221,6 +221,9 @@ Each is explained in the record named.
   has moved; read from the RTL, a lookup in that very cycle with two entries
   of one key could get the newer blade. No test covers it
   (`runs/bench_slice_mutants.rst`).
+- The project's physical check judges the slices' registers against the
+  top's mean only in `func` at SS; in the trial of 5190de9 it read
+  −63.9 ps at FF without failing (`runs/trial_5190de9.rst`).
 - The project's physical check reads no arrival at the gated registers in
   shift mode, since OpenSTA passes no edge through a clock gate with its test
   enable held at 1; it reports their slew only.
