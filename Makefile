@@ -179,7 +179,8 @@ MACRO_GDS_comacchio_lb := $(BUILD)/lb_slice/final.gds
 # and routes the whole top again. It runs twice, the second time on the
 # first round's wires.
 ECO_INPUTS_comacchio_lb := $(SDC_comacchio_lb) $(SHARED_TCL) flow/scripts/extraction.tcl \
-  flow/comacchio_lb/eco.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl
+  flow/comacchio_lb/eco.tcl flow/comacchio_lb/eco_procs.tcl flow/comacchio_lb/route.tcl flow/comacchio_lb/repair.tcl \
+  $(ABSTRACT)/lb_slice_latency_slow.txt $(ABSTRACT)/lb_slice_latency_fast.txt
 
 # eco_round,NAME,STAMP,INPUT DATABASE,OUTPUT STEM,OUTPUT CHECKED
 eco_round = @$(STAGE) --name $(1) \
@@ -187,6 +188,7 @@ eco_round = @$(STAGE) --name $(1) \
   --inputs $(BUILD)/comacchio_lb/$(3) $(ECO_INPUTS_comacchio_lb) \
   --outputs $(BUILD)/comacchio_lb/$(5) \
   -- $(call stage_env,comacchio_lb) ECO_INPUT=$(3) ECO_OUTPUT=$(4) \
+    SLICE_LATENCY_SLOW=$$(cat $(ABSTRACT)/lb_slice_latency_slow.txt) SLICE_LATENCY_FAST=$$(cat $(ABSTRACT)/lb_slice_latency_fast.txt) \
     $(OPENROAD) flow/comacchio_lb/eco.tcl
 
 eco1-comacchio_lb: route-comacchio_lb

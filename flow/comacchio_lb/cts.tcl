@@ -304,6 +304,7 @@ proc trim_tree {} {
   set line_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set slice_root [insert_buffer_before $block $line_master slice_clock $::slice_pins $port_net $root_x $root_y]
   set root_net [[$slice_root findITerm Y] getNet]
+  set line_ends {}
   foreach pin $::slice_pins {
     set name [[$pin getInst] getName]
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -317,6 +318,7 @@ proc trim_tree {} {
       set buffer [insert_buffer_before $block $line_master ${name}_clock_line_$stage [list $pin] $feed $x $y]
       set feed [[$buffer findITerm Y] getNet]
     }
+    dict set line_ends $name $buffer
   }
   estimate_parasitics -placement
 
@@ -337,15 +339,18 @@ proc trim_tree {} {
     incr count
   }
 
-  # Trim buffers on slices that come early
+  # Trim buffers on slices that come early, in front of the line's last
+  # repeater. Put in front of the pin, five RVT trim buffers left the pin of
+  # u_slice2 at 56.5 ps of slew at SS, against 50, in the trial of 5190de9.
   foreach pin $::slice_pins {
     set name [[$pin getInst] getName]
+    set line_end [dict get $line_ends $name]
     for {set trim 0} {$trim < 12} {incr trim} {
       set early [dict get [slice_offsets] $name]
       puts [format "%s registers %.1f ps before the mean after %d trim buffers" $name $early $trim]
       if {$early < 15.0} break
-      lassign [$pin getAvgXY] found x y
-      insert_buffer_before $block $master ${name}_clock_trim_$trim [list $pin] [$pin getNet] [expr {$x - 3 * $dbu}] $y
+      set input [$line_end findITerm A]
+      insert_buffer_before $block $master ${name}_clock_trim_$trim [list $input] [$input getNet] {*}[$line_end getLocation]
     }
   }
 

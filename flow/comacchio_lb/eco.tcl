@@ -3,6 +3,8 @@
 # routed again:
 # - nets that share an instance's name are renamed first, since OpenSTA's
 #   SPEF reader takes such a net's nodes for the instance's pins;
+# - the slices' registers are brought to the top registers' mean at SS by
+#   whole root delay and trim buffers;
 # - the one clock wire longer than 150 um is fed from further up the tree,
 #   and clock leaves whose register clock pins see more than 75 ps of slew
 #   are split;
@@ -134,6 +136,138 @@ proc new_clock_buffer {master name sinks feed x y} {
   return $buffer
 }
 
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# SLICES AGAINST THE MEAN
+# The tree stage balances the slices against the top registers' mean at SS
+# on estimated wires. Routed and extracted, the top's tree came out 75 ps
+# shorter and the slices' lines 30 to 55 ps shorter: in the trial of 5190de9
+# the slices' registers stood 21 to 58 ps after the mean at SS. Flat timing
+# hangs the header's input budget from the mean of every register, slices'
+# included, and missed setup by 25.6 ps at a header clock gate. Here each
+# slice's offset is measured on the extracted wires, and whole buffers are
+# added to the root delay chain and taken from or added to each slice's trim
+# chain, each worth the delay that such a buffer shows now, so that the
+# worst slice at SS comes nearest the mean. The top's mean grows by at most
+# 50 ps at SS (its insertion was 419 ps at sign-off in that trial, against
+# 480). At FF the slices stand later still (the top's RVT buffers take 2.3
+# times as long at SS as at FF, the slices' trees 1.5 times), and a root
+# buffer added or a trim buffer taken out brings them nearer there too.
+set slice_latency [dict create max $::env(SLICE_LATENCY_SLOW) min $::env(SLICE_LATENCY_FAST)]
+proc buffer_delay {inst side} {
+  return [expr {[get_property [sta_pin $inst Y] arrival_${side}_rise] - [get_property [sta_pin $inst A] arrival_${side}_rise]}]
+}
+proc numbered {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp "^${pattern}(\\d+)\$" [$inst getName] -> index]} { lappend found [list $index $inst] }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+proc remove_chain_buffer {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach it [$out getITerms] {
+    if {[$it getInst] eq $inst} continue
+    $it disconnect
+    $it connect $feed
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+set means [dict create max [register_clock_mean max] min [register_clock_mean min]]
+set root_chain [numbered top_clock_delay_]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lb_slice"} { lappend slices [$inst getName] }
+}
+set slices [lsort $slices]
+set root_delay {}
+foreach side {max min} {
+  set values [lmap inst $root_chain { buffer_delay $inst $side }]
+  dict set root_delay $side [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : 0.0}]
+}
+set slice_state {}
+foreach name $slices {
+  set trims [numbered ${name}_clock_trim_]
+  set state [dict create trims $trims]
+  foreach side {max min} {
+    set arrival [get_property [sta::find_pin $name/clk] arrival_${side}_rise]
+    dict set state offset_$side [expr {$arrival + [dict get $slice_latency $side] - [dict get $means $side]}]
+    set values [lmap inst $trims { buffer_delay $inst $side }]
+    dict set state trim_$side [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : [dict get $root_delay $side]}]
+  }
+  dict set slice_state $name $state
+  puts [format "ECO: %s %.1f ps after the mean at SS, %.1f at FF, %d trim buffers" $name \
+    [dict get $state offset_max] [dict get $state offset_min] [llength $trims]]
+}
+puts [format "ECO: top mean %.1f ps at SS, %.1f at FF; %d root delay buffers of %.1f / %.1f ps" \
+  [dict get $means max] [dict get $means min] [llength $root_chain] [dict get $root_delay max] [dict get $root_delay min]]
+
+# Root change r and trim change t for each slice, by whole buffers
+proc slice_error {state r t} {
+  return [expr {abs([dict get $state offset_max] - $r * [dict get $::root_delay max] + $t * [dict get $state trim_max])}]
+}
+set now 0.0
+dict for {name state} $slice_state { set now [expr {max($now, [slice_error $state 0 0])}] }
+set best_r 0
+set best_score $now
+set best_trims [dict create]
+for {set r 0} {$r <= 4} {incr r} {
+  if {$r * [dict get $root_delay max] > 50.0} break
+  set score 0.0
+  set trims {}
+  dict for {name state} $slice_state {
+    set best_t 0
+    set best_error [slice_error $state $r 0]
+    for {set t [expr {-[llength [dict get $state trims]]}]} {$t <= 6} {incr t} {
+      set error [slice_error $state $r $t]
+      if {$error < $best_error - 0.5} { set best_t $t; set best_error $error }
+    }
+    dict set trims $name $best_t
+    set score [expr {max($score, $best_error)}]
+  }
+  if {$score < $best_score - 2.0} {
+    set best_r $r
+    set best_score $score
+    set best_trims $trims
+  }
+}
+puts [format "ECO: worst slice %.1f ps from the mean at SS now, %.1f ps with %d more root delay buffers and trims %s" \
+  $now $best_score $best_r $best_trims]
+
+# The edits: root buffers behind the chain's last, beside it; trim buffers
+# in front of the slice line's last repeater, which keeps driving the pin
+set root_feed [expr {[llength $root_chain] ? [[[lindex $root_chain end] findITerm Y] getNet] : [[$block findBTerm clk] getNet]}]
+set anchor [expr {[llength $root_chain] ? [lindex $root_chain end] : [$block findInst slice_clock]}]
+set root_place [$anchor getLocation]
+for {set added 0} {$added < $best_r} {incr added} {
+  set sinks [lmap it [$root_feed getITerms] {
+    if {[$it isOutputSignal] || [[$it getInst] getName] eq "slice_clock"} continue
+    set it
+  }]
+  set name top_clock_delay_[expr {[llength $root_chain] + $added}]
+  new_clock_buffer $clock_master $name $sinks $root_feed {*}$root_place
+  set root_feed [$block findNet ${name}_net]
+  puts "ECO: $name added at the root"
+}
+dict for {name change} $best_trims {
+  set trims [dict get $slice_state $name trims]
+  for {set index 0} {$index < -$change} {incr index} {
+    set inst [lindex $trims end-$index]
+    puts "ECO: [$inst getName] taken out"
+    remove_chain_buffer $inst
+  }
+  if {$change <= 0} continue
+  set line_end [lindex [numbered ${name}_clock_line_] end]
+  set next [expr {[llength $trims] ? [regsub {.*_} [[lindex $trims end] getName] {}] + 1 : 0}]
+  for {set index 0} {$index < $change} {incr index} {
+    set pin [$line_end findITerm A]
+    new_clock_buffer $clock_master ${name}_clock_trim_[expr {$next + $index}] [list $pin] [$pin getNet] {*}[$line_end getLocation]
+    puts "ECO: ${name}_clock_trim_[expr {$next + $index}] added"
+  }
+}
+
 # LONG CLOCK WIRES
 # The tree stage timed its wires as M5. Routed, the net from the main tree's
 # west branch point to the leaves of the east strip had to cross the slices,
@@ -151,7 +285,6 @@ proc new_clock_buffer {master name sinks feed x y} {
 # below it nearer the mean at the worse of the two corners. One such move
 # in each round: after the first, these registers stood on average 3 ps
 # after the mean at SS and 46 ps after it at FF.
-set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 proc sta_of {it} {
   return [sta_pin [$it getInst] [[$it getMTerm] getName]]
 }
@@ -177,6 +310,10 @@ proc tree_below {net} {
     }
   }
   return $insts
+}
+set port_set {}
+foreach inst [port_registers {INPUT OUTPUT} {clk hclk rst_n hresetn test_mode scan_en scan_* ahb_*}] {
+  dict set port_set [$inst getName] 1
 }
 set long_loads {}
 foreach net [clock_nets] {
@@ -211,12 +348,14 @@ foreach item $long_loads {
   # Each register's offset from the mean, late at SS and early at FF
   set means [dict create max [register_clock_mean max] min [register_clock_mean min]]
   set offsets {}
+  set port_offsets {}
   foreach inst [tree_below $below] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
     set pin [sta_of $clock]
-    lappend offsets [list [expr {[get_property $pin arrival_max_rise] - [dict get $means max]}] \
-      [expr {[get_property $pin arrival_min_rise] - [dict get $means min]}]]
+    set late [expr {[get_property $pin arrival_max_rise] - [dict get $means max]}]
+    lappend offsets [list $late [expr {[get_property $pin arrival_min_rise] - [dict get $means min]}]]
+    if {[dict exists $port_set [$inst getName]]} { lappend port_offsets $late }
   }
   set driver [[net_driver $net] getInst]
   set input [[$driver findITerm A] getNet]
@@ -236,6 +375,19 @@ foreach item $long_loads {
   # mean at the worse of the two corners. A driver of this load alone, from
   # an earlier round, takes the new feed itself.
   if {$worst_moved >= $worst} continue
+  # Port registers below must stay within the plan's 30 ps of the mean at
+  # SS: in the trial of 5190de9 such a move took u_return.res_hit from the
+  # window to 62.6 ps before the mean, against sign-off's 42
+  set port_worst 0.0
+  set port_moved 0.0
+  foreach late $port_offsets {
+    set port_worst [expr {max($port_worst, abs($late))}]
+    set port_moved [expr {max($port_moved, abs($late - $gain_late))}]
+  }
+  if {$port_moved > 30.0 && $port_moved > $port_worst} {
+    puts [format "ECO: left, since a port register below would stand %.1f ps from the mean at SS" $port_moved]
+    continue
+  }
   puts [format "ECO: fed from %s, %.1f ps earlier at SS and %.1f at FF before the new route" [$best getName] $gain_late $gain_early]
   if {[llength [$net getITerms]] == 2} {
     [$driver findITerm A] disconnect

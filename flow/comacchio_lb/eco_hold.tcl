@@ -20,6 +20,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Flat timing read hold on the slices' request inputs 8.5 to 10.5 ps worse
+# than the slices' views did in the trial of 5190de9 (u_slice2/req_key[52]
+# +6.3 ps here, -2.8 ps flat at FF), so the slices' clock pins take 12 ps
+# more hold uncertainty in this stage
+set_clock_uncertainty -hold 20 [get_pins u_slice*/clk]
+
 puts "HOLD: before repair"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1

@@ -9,7 +9,8 @@
 # has its clock pin moved onto the net above it, through buffers only, whose
 # arrival brings them nearest the mean, when that lowers their worst offset.
 # The two nets of each move lose their wires and are routed again around
-# the others. Hold is repaired by the next stage.
+# the others. Port registers behind no gate that come early get delay
+# buffers. Hold is repaired by the next stage.
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/eco_procs.tcl
 read_db $::env(RESULT_DIR)/6_repeat_unfilled.odb
@@ -108,6 +109,42 @@ dict for {name offsets} $groups {
   dict set changed [$former getName] 1
   dict set changed [$best getName] 1
 }
+
+# EARLY PORT REGISTERS ON THEIR OWN
+# A port register behind no gate that comes more than the window before the
+# mean gets delay buffers in front of it, one at a time beside it, until it
+# is inside. In the trial of 5190de9 the first ECO stage fed a long clock
+# wire from further up the tree, and the rerouted wire brought
+# u_return.res_hit, on a leaf of its own, 62.6 ps before the mean at SS,
+# against 42 in sign-off.
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set statuses [lock_placement]
+set delays 0
+foreach inst $registers {
+  if {[gate_above $inst] ne ""} continue
+  set pin [$inst findITerm CLK]
+  for {set count 0} {$count < 5} {incr count} {
+    set offset [expr {[arrival_of $inst CLK] - [register_clock_mean max]}]
+    if {$offset >= -$port_window} break
+    set feed [$pin getNet]
+    set name port_register_delay_$delays
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "PORTS: %s %.1f ps before the mean, %s put in front of it" [$inst getName] [expr {-$offset}] $name]
+    dict set changed [$feed getName] 1
+    dict set changed ${name}_net 1
+    incr delays
+  }
+}
+place_new_cells $statuses
+puts "PORTS: $delays delay buffers in front of early port registers"
 
 # BUFFERS LEFT WITHOUT LOADS
 # A gate that was the only load of its former net leaves that net's buffer

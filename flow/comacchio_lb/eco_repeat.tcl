@@ -88,6 +88,13 @@ dict for {name net} $nets {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
   if {$driver eq ""} { puts "REPEAT: $name has no cell driver, left"; continue }
+  # A slice's clock line is left to the tree: in the trial of 5190de9 a
+  # repeater here took the pin of u_slice2 from 54.8 to 56.5 ps of slew
+  set clock_line 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "lb_slice" && [[$iterm getMTerm] getName] eq "clk"} { set clock_line 1 }
+  }
+  if {$clock_line} { puts "REPEAT: $name drives a slice's clock pin, left"; continue }
   lassign [centre $driver] dx dy
   set side [column $dx]
   foreach iterm [$net getITerms] {
