@@ -57,6 +57,11 @@ EARLY_VIEWS_comacchio_lb := $(ABSTRACT)/lb_slice_slow_early.lib $(ABSTRACT)/lb_s
 # slice's 250 ps, so that the 715 ps bound of the top's SDC holds the top's
 # own part to 440 ps. Hold, the early views and the FF view stay real, and
 # the top's views, checks and sign-off keep the real view.
+# The copy carries 210 ps, not 250: the top's check times its register late
+# as a launch and early as a capture, and the slice's pin early at an input
+# and late at an output, which flat timing leaves to the 125 ps margin. On
+# the clean build of 24499c7 those two terms came to 57 to 72 ps at every
+# port group (runs/share_r2.rst), so 40 ps of them are given back here.
 BUDGET_VIEW ?= 0
 BUDGET_DIR  := $(BUILD)/lb_slice/budget
 ifeq ($(BUDGET_VIEW),1)
@@ -306,7 +311,7 @@ budget-view-lb_slice: abstract-slow-lb_slice
 	      FIGURES_SPEF=$(ABSTRACT)/lb_slice_slow.spef FIGURES=$(BUDGET_DIR)/lb_slice_figures_slow.txt \
 	      $(OPENROAD) scripts/slice_budget_figures.tcl && \
 	    $(PYTHON) scripts/budget_view.py $(ABSTRACT)/lb_slice_slow.lib $(BUDGET_DIR)/lb_slice_figures_slow.txt \
-	      $(BUDGET_DIR)/lb_slice_slow.lib && \
+	      $(BUDGET_DIR)/lb_slice_slow.lib --budget 210 && \
 	    cp $(ABSTRACT)/lb_slice_slow_early.lib $(BUDGET_DIR)/lb_slice_slow_early.lib'
 
 # A view in which a boundary input has lost its setup arc must be refused
