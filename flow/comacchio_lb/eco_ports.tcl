@@ -111,12 +111,14 @@ dict for {name offsets} $groups {
 }
 
 # EARLY PORT REGISTERS ON THEIR OWN
-# A port register behind no gate that comes more than the window before the
-# mean gets delay buffers in front of it, one at a time beside it, until it
-# is inside. In the trial of 5190de9 the first ECO stage fed a long clock
+# A port register behind no gate that comes more than 35 ps before the mean
+# gets delay buffers in front of it, one at a time beside it, until it is
+# within 30 ps. In the trial of 5190de9 the first ECO stage fed a long clock
 # wire from further up the tree, and the rerouted wire brought
 # u_return.res_hit, on a leaf of its own, 62.6 ps before the mean at SS,
-# against 42 in sign-off.
+# against 42 in sign-off. Its scan input had 35 ps of shift-mode hold at
+# FF, which no later stage repairs, and each buffer takes about 12 ps of it,
+# so the register is not brought nearer than needed.
 set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set statuses [lock_placement]
 set delays 0
@@ -125,7 +127,7 @@ foreach inst $registers {
   set pin [$inst findITerm CLK]
   for {set count 0} {$count < 5} {incr count} {
     set offset [expr {[arrival_of $inst CLK] - [register_clock_mean max]}]
-    if {$offset >= -$port_window} break
+    if {$offset >= ($count ? -30.0 : -35.0)} break
     set feed [$pin getNet]
     set name port_register_delay_$delays
     set net [odb::dbNet_create $block ${name}_net]

@@ -38,10 +38,38 @@ estimate_parasitics -placement
 read_extracted_wires $::env(RESULT_DIR)/6_wires_before.spef
 puts "WIRES: shift-mode hold before repair"
 report_worst_slack -min -digits 1
+# Nets ahead of a clock gate's enable take no hold buffer here. In the
+# trial of 5190de9 this repair put two HB2xp67 (105 ps at SS) on hdr_valid
+# ahead of its input buffer, for the shift-mode hold of
+# u_header_in.in_valid, which needed about 14 ps. The same net enables the
+# header's clock gates, whose setup in func mode this mode does not see, and
+# flat timing missed it there by 25.6 ps.
+set enable_nets {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend queue [list [[$inst findITerm ENA] getNet] 0] }
+}
+while {[llength $queue]} {
+  lassign [lindex $queue end] net depth
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [dict exists $enable_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+  dict set enable_nets [$net getName] $net
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $depth >= 8} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+  foreach it [$inst getITerms] {
+    if {[$it isInputSignal] && [$it getNet] ne "NULL"} { lappend queue [list [$it getNet] [expr {$depth + 1}]] }
+  }
+}
+dict for {name net} $enable_nets { $net setDoNotTouch 1 }
+puts "WIRES: [dict size $enable_nets] nets ahead of clock gate enables kept free of hold buffers"
+
 set statuses [lock_placement]
 repair_hold -hold_margin 10
 puts "WIRES: shift-mode hold after repair"
 report_worst_slack -min -digits 1
+dict for {name net} $enable_nets { $net setDoNotTouch 0 }
 set added [place_new_cells $statuses]
 set hold_nets {}
 foreach inst $added {
