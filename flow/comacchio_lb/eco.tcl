@@ -330,7 +330,13 @@ foreach net [clock_nets] {
 set retapped 0
 foreach item $long_loads {
   lassign $item net load length dx dy
-  set below [[[$load getInst] findITerm Y] getNet]
+  # A register or macro far from its driver has no tree below it
+  set output [[$load getInst] findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    puts [format "ECO: %s to %s, %.1f um: no buffer, left" [$net getName] [[$load getInst] getName] $length]
+    continue
+  }
+  set below [$output getNet]
   set delays 0
   foreach inst [tree_below $below] {
     if {![string match port_clock_delay_* [$inst getName]]} continue
