@@ -69,7 +69,14 @@ set statuses [lock_placement]
 repair_hold -hold_margin 10
 puts "WIRES: shift-mode hold after repair"
 report_worst_slack -min -digits 1
+
+# What the first pass could not reach without those nets, such as hresetn
+# through the reset synchronizer's test bypass (-21.3 ps left at the first
+# stage in the trial of 4536938), is repaired with them free
 dict for {name net} $enable_nets { $net setDoNotTouch 0 }
+repair_hold -hold_margin 10
+puts "WIRES: shift-mode hold after repair with every net free"
+report_worst_slack -min -digits 1
 set added [place_new_cells $statuses]
 set hold_nets {}
 foreach inst $added {
