@@ -122,6 +122,13 @@ proc clock_nets {} {
 }
 
 proc new_clock_buffer {master name sinks feed x y} {
+  # The second round finds the first round's names taken
+  set base $name
+  set round 1
+  while {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
+    set name ${base}_$round
+    incr round
+  }
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   foreach pin $sinks {
@@ -247,8 +254,8 @@ for {set added 0} {$added < $best_r} {incr added} {
     set it
   }]
   set name top_clock_delay_[expr {[llength $root_chain] + $added}]
-  new_clock_buffer $clock_master $name $sinks $root_feed {*}$root_place
-  set root_feed [$block findNet ${name}_net]
+  set buffer [new_clock_buffer $clock_master $name $sinks $root_feed {*}$root_place]
+  set root_feed [[$buffer findITerm Y] getNet]
   puts "ECO: $name added at the root"
 }
 dict for {name change} $best_trims {
@@ -337,6 +344,13 @@ foreach item $long_loads {
     continue
   }
   set below [$output getNet]
+  # Its driver and the driver above must be buffers
+  set driver [net_driver $net]
+  set upper [expr {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" ? "NULL" : [net_driver [[[$driver getInst] findITerm A] getNet]]}]
+  if {$upper eq "NULL" || [[$upper getInst] findITerm A] eq "NULL"} {
+    puts [format "ECO: %s to %s, %.1f um: no buffer above its driver, left" [$net getName] [[$load getInst] getName] $length]
+    continue
+  }
   set delays 0
   foreach inst [tree_below $below] {
     if {![string match port_clock_delay_* [$inst getName]]} continue
