@@ -30,6 +30,74 @@ puts "HOLD: before repair"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
+# HOLD BUFFERS ON PATHS THAT MISS SETUP
+# Hold buffers placed in earlier stages can stand on paths whose clocks have
+# moved since. In the trial of 4536938 res_valid missed its output budget by
+# 4.5 ps at SS behind two HB2xp67 that an earlier stage had put on it, once
+# the channel repeater on the east strip's clock branch had made its
+# register late. On each path that misses setup by the margin, hold cells
+# next to the endpoint, ahead of the output buffer or behind the input
+# buffer, are taken out while setup needs their delay at SS and hold at FF
+# can spare it: 70 and 30 ps for an HB2xp67, 30 and 12 for a BUFx2.
+set hold_cell_delays {HB2xp67 {70.0 30.0} BUFx2 {30.0 12.0}}
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 3.0] {
+  lappend failing [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set removed {}
+foreach {name setup} $failing {
+  set end [get_pins -quiet $name]
+  set port [expr {$end eq ""}]
+  if {$port} { set end [get_ports $name] }
+  set hold [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+  set chain {}
+  set pin $end
+  while {1} {
+    set net [expr {$port && $pin eq $end ? [get_nets $name] : [get_nets -of_objects $pin]}]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set inst [get_cells -of_objects $driver]
+    set cell [get_full_name $inst]
+    if {[string match hold* $cell]} {
+      if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 2} { lappend chain $cell }
+    } elseif {![string match input* $cell] && ![string match output* $cell]} {
+      break
+    }
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  set gained 0.0
+  set spent 0.0
+  foreach cell $chain {
+    if {$gained >= 3.0 - $setup} break
+    set delays {30.0 12.0}
+    dict for {prefix values} $hold_cell_delays {
+      if {[string match ${prefix}_* [get_property [get_cells $cell] ref_name]]} { set delays $values }
+    }
+    lassign $delays slow fast
+    if {$spent + $fast > $hold - 6.0} break
+    set gained [expr {$gained + $slow}]
+    set spent [expr {$spent + $fast}]
+    if {$cell ni $removed} { lappend removed $cell }
+  }
+  puts [format "HOLD: %s has %.1f ps of setup and %.1f ps of hold, %d hold cells next to it" $name $setup $hold [llength $chain]]
+}
+set removed_nets {}
+foreach name $removed {
+  set inst [$block findInst $name]
+  foreach it [$inst getITerms] {
+    if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "SIGNAL"} { lappend removed_nets [[$it getNet] getName] }
+  }
+}
+puts "HOLD: [llength $removed] hold cells taken off paths that miss setup: $removed"
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+  foreach name $removed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+report_worst_slack -max -digits 1
+
 set statuses [lock_placement]
 # A 6 ps hold margin with an 8 ps setup margin, so that no buffer lands on a
 # path with less setup slack than the routed wires of its nets can take. At
@@ -48,7 +116,7 @@ foreach inst $added {
   puts "HOLD: [$inst getName] [[$inst getMaster] getName] at ([format %.1f [expr {[$box xMin] / 1000.0}]], [format %.1f [expr {[$box yMin] / 1000.0}]])"
 }
 puts "HOLD: [llength $added] hold buffers, [llength $unrouted] nets to route"
-if {[llength $unrouted] > 4 * [llength $added] + 10} { error "more nets without wires than the new buffers explain" }
+if {[llength $unrouted] > 4 * ([llength $added] + [llength $removed]) + 10} { error "more nets without wires than the new and removed buffers explain" }
 if {[llength $unrouted]} { route_around $unrouted hold $signal_layers $clock_layers }
 write_db $::env(RESULT_DIR)/6_hold_unfilled.odb
 

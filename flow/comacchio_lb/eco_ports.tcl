@@ -117,8 +117,8 @@ dict for {name offsets} $groups {
 # wire from further up the tree, and the rerouted wire brought
 # u_return.res_hit, on a leaf of its own, 62.6 ps before the mean at SS,
 # against 42 in sign-off. Its scan input had 35 ps of shift-mode hold at
-# FF, which no later stage repairs, and each buffer takes about 12 ps of it,
-# so the register is not brought nearer than needed.
+# FF, and each buffer takes about 12 ps of it, so the register is not
+# brought nearer than needed.
 set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set statuses [lock_placement]
 set delays 0
@@ -145,8 +145,86 @@ foreach inst $registers {
     incr delays
   }
 }
-place_new_cells $statuses
 puts "PORTS: $delays delay buffers in front of early port registers"
+
+# LATE PORT REGISTERS ON THEIR OWN
+# Late port registers behind no gate, more than 35 ps after the mean, leave
+# their leaf net by leaf net for a new buffer beside them, fed from the net
+# above whose arrival, with about 25 ps for the buffer, brings them nearest
+# the mean. In the trial of 4536938 the result registers behind the
+# channel repeater on the east strip's clock branch came 50 ps after the
+# mean, and res_valid missed its output budget by 4.5 ps at sign-off. A
+# move stays only if it brings its registers nearer the mean.
+set late {}
+set mean [register_clock_mean max]
+foreach inst $registers {
+  if {[gate_above $inst] ne ""} continue
+  set offset [expr {[arrival_of $inst CLK] - $mean}]
+  if {$offset > 35.0} { dict lappend late [[[$inst findITerm CLK] getNet] getId] [list $inst $offset] }
+}
+set pulls 0
+dict for {net_id members} $late {
+  set net [odb::dbNet_getNet $block $net_id]
+  set insts [lmap member $members { lindex $member 0 }]
+  set offsets [lmap member $members { lindex $member 1 }]
+  set average [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  set before [tcl::mathfunc::max {*}$offsets]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  set wanted [expr {[arrival_of [$driver getInst] Y] - $average - 25.0}]
+  set feed ""
+  set feed_error 1e9
+  set above $net
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [net_driver $above]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set above [[[$driver getInst] findITerm A] getNet]
+    set upper [net_driver $above]
+    if {$upper eq "NULL"} break
+    set error [expr {abs([arrival_of [$upper getInst] Y] - $wanted)}]
+    if {$error < $feed_error} { set feed $above; set feed_error $error }
+  }
+  if {$feed eq ""} {
+    puts [format "PORTS: %d late port registers on %s, %.1f ps after the mean on average, have no buffer above them" [llength $insts] [$net getName] $average]
+    continue
+  }
+  set xs [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 0 }]]
+  set ys [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 1 }]]
+  set name port_register_pull_$pulls
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  foreach inst $insts {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $new_net
+  }
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+  $buffer setPlacementStatus PLACED
+  set mean [register_clock_mean max]
+  set after [tcl::mathfunc::max {*}[lmap inst $insts { expr {abs([arrival_of $inst CLK] - $mean)} }]]
+  if {$after >= $before - 5.0} {
+    puts [format "PORTS: %d late port registers on %s stay, %.1f ps after the mean at worst, %.1f fed from %s" [llength $insts] [$net getName] $before $after [$feed getName]]
+    foreach inst $insts {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    continue
+  }
+  puts [format "PORTS: %d late port registers on %s, %.1f ps after the mean at worst, to %s fed from %s, worst %.1f ps" \
+    [llength $insts] [$net getName] $before $name [$feed getName] $after]
+  dict set changed [$net getName] 1
+  dict set changed [$feed getName] 1
+  dict set changed ${name}_net 1
+  incr pulls
+}
+puts "PORTS: $pulls late port register groups moved"
+place_new_cells $statuses
 
 # BUFFERS LEFT WITHOUT LOADS
 # A gate that was the only load of its former net leaves that net's buffer
