@@ -67,8 +67,21 @@ fails on one port register 62.6 ps before the mean (42 allowed) and on
 56.5 ps of slew at `u_slice2/clk` (50 allowed), and flat timing fails
 (setup −25.6 ps at SS, hold −2.8 ps at FF), with eleven slice port paths
 over their 440 ps share and the slices' registers up to 67.5 ps after the
-top's mean at FF. These must be fixed before a clean build of the head can
-make the release.
+top's mean at FF.
+
+The next trial, of 4536938 on the same slice (`runs/trial_4536938.rst`),
+balances the slices against the top's mean on the extracted wires in the
+ECO rounds, keeps the pin's SLVT repeater driving each slice's clock line,
+and gives early port registers delay buffers. Its sign-off passes the
+clock and electrical checks (port register skew 26.3 ps, insertion 444.6 ps
+at SS and 252.2 ps at FF) and fails setup by 4.5 ps at `res_valid` and
+shift-mode hold by 20.6 ps at `hresetn`. Flat timing puts the slices within
+8 ps of the top's mean at SS and passes hold at FF (+5.6 ps), and fails
+setup at SS (−8.5 ps, `res_valid`), shift hold (`hresetn`) and six slice
+port paths over their share. The fixes for `res_valid`, `hresetn` and two
+faults of the second ECO round (bf1b561, 68f0e0f, 4db4783) have not run
+through a trial, nor has the budget view at 210 ps past the hold stage.
+These must pass before a clean build of the head can make the release.
 
 **Release 1.0** is the earlier clean build of c83fdf2, at commit 6e4d39f
 (`runs/clean_c83fdf2.rst`). On a clean checkout of 6e4d39f with that build
@@ -185,6 +198,10 @@ Each is explained in the record named.
   The count falls mostly because each cell gives twice the delay, not
   because less delay is needed (`runs/tree_r2.rst`,
   `runs/trial_bf0b166.rst`, `runs/trial_5190de9.rst`).
+- In the trial of 4536938 the top fails sign-off's setup at `res_valid`
+  (−4.5 ps) and shift hold at `hresetn` (−20.6 ps), and flat timing fails
+  on those and on six slice port paths over the 440 ps share; the fixes
+  after it have not run through (`runs/trial_4536938.rst`).
 - In the trial of 5190de9 the top fails sign-off's port register skew
   (`u_return.res_hit`, 62.6 ps before the mean) and the slew at
   `u_slice2/clk` (56.5 ps), and flat timing (−25.6 ps setup, −2.8 ps hold),
