@@ -121,27 +121,6 @@ proc clock_nets {} {
   return [dict values $found]
 }
 
-proc new_clock_buffer {master name sinks feed x y} {
-  # The second round finds the first round's names taken
-  set base $name
-  set round 1
-  while {[$::block findInst $name] ne "NULL" || [$::block findNet ${name}_net] ne "NULL"} {
-    set name ${base}_$round
-    incr round
-  }
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $net
-  }
-  set buffer [odb::dbInst_create $::block $master $name]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 

@@ -29,6 +29,21 @@ proc arrival_of {inst pin} {
   return [get_property $found arrival_max_rise]
 }
 
+# Nets above a clock net, through buffers only, each with the arrival at
+# its driver's output
+proc nets_above {net} {
+  set found {}
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq "NULL"} break
+    lappend found [list $net [arrival_of [$above getInst] Y]]
+  }
+  return $found
+}
+
 # The clock gate above a register, through buffers only, or ""
 proc gate_above {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -82,13 +97,9 @@ dict for {name offsets} $groups {
   set net [[$gate findITerm CLK] getNet]
   set best ""
   set best_worst $worst
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set above [net_driver $net]
-    if {$above eq "NULL"} break
-    set shift [expr {$here - [arrival_of [$above getInst] Y]}]
+  foreach pair [nets_above $net] {
+    lassign $pair net arrival
+    set shift [expr {$here - $arrival}]
     set candidate [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $shift)} }]]
     if {$candidate < $best_worst - 1.0} {
       set best $net
@@ -129,19 +140,10 @@ foreach inst $registers {
     set offset [expr {[arrival_of $inst CLK] - [register_clock_mean max]}]
     if {$offset >= ($count ? -30.0 : -35.0)} break
     set feed [$pin getNet]
-    set name port_register_delay_$delays
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $pin disconnect
-    $pin connect $net
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "PORTS: %s %.1f ps before the mean, %s put in front of it" [$inst getName] [expr {-$offset}] $name]
+    set buffer [new_clock_buffer $delay_master port_register_delay_$delays [list $pin] $feed {*}[$inst getLocation]]
+    puts [format "PORTS: %s %.1f ps before the mean, %s put in front of it" [$inst getName] [expr {-$offset}] [$buffer getName]]
     dict set changed [$feed getName] 1
-    dict set changed ${name}_net 1
+    dict set changed [[[$buffer findITerm Y] getNet] getName] 1
     incr delays
   }
 }
@@ -174,14 +176,9 @@ dict for {net_id members} $late {
   set wanted [expr {[arrival_of [$driver getInst] Y] - $average - 25.0}]
   set feed ""
   set feed_error 1e9
-  set above $net
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set driver [net_driver $above]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set above [[[$driver getInst] findITerm A] getNet]
-    set upper [net_driver $above]
-    if {$upper eq "NULL"} break
-    set error [expr {abs([arrival_of [$upper getInst] Y] - $wanted)}]
+  foreach pair [nets_above $net] {
+    lassign $pair above arrival
+    set error [expr {abs($arrival - $wanted)}]
     if {$error < $feed_error} { set feed $above; set feed_error $error }
   }
   if {$feed eq ""} {
@@ -190,19 +187,11 @@ dict for {net_id members} $late {
   }
   set xs [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 0 }]]
   set ys [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 1 }]]
-  set name port_register_pull_$pulls
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
-  foreach inst $insts {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $new_net
-  }
-  set buffer [odb::dbInst_create $block $delay_master $name]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $new_net
-  $buffer setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
-  $buffer setPlacementStatus PLACED
+  set pins [lmap inst $insts { $inst findITerm CLK }]
+  set buffer [new_clock_buffer $delay_master port_register_pull_$pulls $pins $feed \
+    [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+  set name [$buffer getName]
+  set new_net [[$buffer findITerm Y] getNet]
   set mean [register_clock_mean max]
   set after [tcl::mathfunc::max {*}[lmap inst $insts { expr {abs([arrival_of $inst CLK] - $mean)} }]]
   if {$after >= $before - 5.0} {
@@ -220,7 +209,7 @@ dict for {net_id members} $late {
     [llength $insts] [$net getName] $before $name [$feed getName] $after]
   dict set changed [$net getName] 1
   dict set changed [$feed getName] 1
-  dict set changed ${name}_net 1
+  dict set changed [$new_net getName] 1
   incr pulls
 }
 puts "PORTS: $pulls late port register groups moved"

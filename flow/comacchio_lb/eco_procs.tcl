@@ -103,3 +103,28 @@ proc route_around {nets stage signal clock} {
     if {[$net getWire] eq "NULL"} { error "[$net getName] has no wire after detailed routing" }
   }
 }
+
+# A clock buffer of the given master in front of the given sinks, fed from
+# feed, with a net of its own (NAME_net)
+proc new_clock_buffer {master name sinks feed x y} {
+  set block [ord::get_db_block]
+  # The second round finds the first round's names taken
+  set base $name
+  set round 1
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name ${base}_$round
+    incr round
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $net
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
