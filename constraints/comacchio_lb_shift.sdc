@@ -13,7 +13,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en] ;# every chain shifts and the clock gates stay open
+# scan_en is timed as an input and not held at 1: OpenSTA passes no clock
+# through an ICG whose test enable is constant, which would leave every gated
+# register unclocked in this mode.
 set_case_analysis 1 [get_ports test_mode] ;# the reset pins drive the logic directly, past their synchronizers
 
 # DRIVERS AND LOADS
@@ -45,6 +47,13 @@ set_input_delay {*}$bus -min 0 $bus_inputs
 set_output_delay {*}$bus -max 4000 $bus_outputs
 set_output_delay {*}$bus -min 0 $bus_outputs
 
+# scan_en reaches the registers and clock gates of both domains, so it is timed
+# from each clock, and the bound below replaces the crossing bound for it.
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$bus -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
+
 # CLOCK DOMAIN CROSSINGS
 # No chain crosses between clk and hclk, so the only paths between them are the
 # functional crossings. They keep the bounds of functional mode, and hold
@@ -53,3 +62,7 @@ set_max_delay 840 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# scan_en against the other domain's clock: as slow as against its own
+set_max_delay 4840 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 4840 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]

@@ -12,7 +12,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en] ;# every chain shifts and the clock gates stay open
+# scan_en is timed as an input and not held at 1: OpenSTA passes no clock
+# through an ICG whose test enable is constant, which would leave every gated
+# register unclocked in this mode.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -22,7 +24,7 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n req_* map_* cfg_* scan_in*}]
+set inputs [get_ports {rst_n scan_en req_* map_* cfg_* scan_in*}]
 
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs

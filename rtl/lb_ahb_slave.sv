@@ -78,15 +78,23 @@ module lb_ahb_slave (
   // The core side is reached only while the synchronized ready bit is set.
   // If it falls during the wait, the request is withdrawn and the transfer
   // ends with ERROR.
+  // In reset the slave still owns the data phases that the bus gives it, so
+  // IDLE gets a zero-wait OKAY, and an address phase taken in reset, or a
+  // transfer that reset cuts short, ends with ERROR and no effect.
   always_ff @(posedge hclk) begin
+    scratch_write_q <= 1'b0;
     if (!hrst_n) begin
-      state_q <= IDLE;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
       core_req <= 1'b0;
-      scratch_write_q <= 1'b0;
+      if ((state_q == IDLE && start) || state_q == CAPTURE || state_q == REQUEST || state_q == WAIT) begin
+        state_q <= ERROR;
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp <= 1'b1;
+      end else begin
+        state_q <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= (state_q == ERROR);
+      end
     end else begin
-      scratch_write_q <= 1'b0;
       case (state_q)
         IDLE: begin
           ahb_hreadyout <= 1'b1;

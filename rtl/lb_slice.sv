@@ -161,6 +161,9 @@ module lb_slice #(
   logic        hit1;
   logic        engine_hit;
   logic [7:0]  engine_blade;
+  logic        engine_written_hit;
+  logic [9:0]  engine_written_address;
+  logic [9:0]  engine_cand_source;
 
   lb_slice_check u_check0 (
     .data   (row0_s3[119:0]),
@@ -190,6 +193,7 @@ module lb_slice #(
   logic [7:0]  blade0_s4;
   logic [7:0]  blade1_s4;
   logic        engine_hit_s4;
+  logic        written_hit_s4;   // the engine's written entry, whose row is set
   logic [7:0]  engine_blade_s4;
   logic        same_key_s4;      // same key as the lookup one cycle ahead
   logic [7:0]  cur_s4;
@@ -211,6 +215,7 @@ module lb_slice #(
       error0_s4 <= 1'b0;
       error1_s4 <= 1'b0;
       engine_hit_s4 <= 1'b0;
+      written_hit_s4 <= 1'b0;
       same_key_s4 <= 1'b0;
     end else begin
       valid_s4 <= valid_s3;
@@ -219,6 +224,7 @@ module lb_slice #(
       error0_s4 <= valid_s3 & ~good0;
       error1_s4 <= valid_s3 & ~good1;
       engine_hit_s4 <= valid_s3 & engine_hit;
+      written_hit_s4 <= valid_s3 & engine_written_hit;
       same_key_s4 <= valid_s3 & (key_s3 == key_s4);
     end
     cur_s4 <= map_cur_blade;
@@ -272,6 +278,10 @@ module lb_slice #(
   assign learn = learn_wanted & ~stash_full;
   assign drop = learn_wanted & stash_full;
 
+  logic [9:0]  row0_address_s4;
+  logic [9:0]  row1_address_s4;
+  logic        used_pending;
+  logic        used_late;
   logic        rsp_valid_q;
   logic        rsp_hit_q;
   logic [7:0]  rsp_blade_q;
@@ -302,11 +312,28 @@ module lb_slice #(
       evt_drop_q <= drop;
       evt_check_error_q <= 2'(error0_s4) + 2'(error1_s4) + 2'(engine_error);
       learn_q <= learn;
-      used_set_q <= hit0_s4 | hit1_s4;
+      used_set_q <= hit0_s4 | hit1_s4 | written_hit_s4;
     end
     learn_blade_q <= prev_s4;
-    used_set_address_q <= hit0_s4 ? {1'b0, bucket0_s4[0], bucket0_s4[8:1]} : {1'b1, bucket1_s4[0], bucket1_s4[8:1]};
+    if (hit0_s4) begin
+      used_set_address_q <= row0_address_s4;
+    end else if (hit1_s4) begin
+      used_set_address_q <= row1_address_s4;
+    end else begin
+      used_set_address_q <= engine_written_address;
+    end
   end
+
+  // Way hits that have not yet reached their row, for the engine's moves
+
+  assign row0_address_s4 = {1'b0, bucket0_s4[0], bucket0_s4[8:1]};
+  assign row1_address_s4 = {1'b1, bucket1_s4[0], bucket1_s4[8:1]};
+  assign used_pending = (used_set_q & (used_set_address_q == ram_address))
+                      | (hit0_s4 & (row0_address_s4 == ram_address))
+                      | (hit1_s4 & (row1_address_s4 == ram_address))
+                      | (written_hit_s4 & (engine_written_address == ram_address));
+  assign used_late = (hit0_s4 & (row0_address_s4 == engine_cand_source))
+                   | (hit1_s4 & (row1_address_s4 == engine_cand_source));
 
   assign rsp_valid = rsp_valid_q;
   assign rsp_hit = rsp_hit_q;
@@ -324,12 +351,14 @@ module lb_slice #(
   logic [7:0]  head_blade;
   logic [8:0]  head_bucket0;
   logic [8:0]  head_bucket1;
+  logic        head_used;
   logic        stash_pop;
   logic        stash_park;
   logic [95:0] park_key;
   logic [7:0]  park_blade;
   logic [8:0]  park_bucket0;
   logic [8:0]  park_bucket1;
+  logic        park_used;
   logic        stash_park_done;
   logic        stash_release;
   logic        stash_drop_walk_slot;
@@ -340,7 +369,9 @@ module lb_slice #(
     .clk           (clk),
     .rst_n           (reset_n),
     .scan_en       (scan_en),
+    .search_valid  (valid_s3),
     .search_key    (key_s3),
+    .bypass_hit    (bypass_hit),
     .hit_any       (stash_hit),
     .hit_blade     (stash_blade),
     .full          (stash_full),
@@ -354,12 +385,14 @@ module lb_slice #(
     .head_blade    (head_blade),
     .head_bucket0  (head_bucket0),
     .head_bucket1  (head_bucket1),
+    .head_used     (head_used),
     .pop           (stash_pop),
     .park          (stash_park),
     .park_key      (park_key),
     .park_blade    (park_blade),
     .park_bucket0  (park_bucket0),
     .park_bucket1  (park_bucket1),
+    .park_used     (park_used),
     .park_done     (stash_park_done),
     .release_slot  (stash_release),
     .drop_walk_slot(stash_drop_walk_slot)
@@ -408,22 +441,30 @@ module lb_slice #(
     .head_blade          (head_blade),
     .head_bucket0        (head_bucket0),
     .head_bucket1        (head_bucket1),
+    .head_used           (head_used),
     .stash_pop           (stash_pop),
     .stash_park          (stash_park),
     .park_key            (park_key),
     .park_blade          (park_blade),
     .park_bucket0        (park_bucket0),
     .park_bucket1        (park_bucket1),
+    .park_used           (park_used),
     .stash_park_done     (stash_park_done),
     .stash_release       (stash_release),
     .stash_drop_walk_slot(stash_drop_walk_slot),
     .used_bit            (used_bit),
+    .used_pending        (used_pending),
+    .used_late           (used_late),
     .used_write          (used_write),
     .used_write_armed    (used_write_armed),
     .used_value          (used_value),
+    .search_valid        (valid_s3),
     .search_key          (key_s3),
     .search_hit          (engine_hit),
     .search_blade        (engine_blade),
+    .written_hit         (engine_written_hit),
+    .written_address     (engine_written_address),
+    .cand_source         (engine_cand_source),
     .check_error         (engine_error)
   );
 

@@ -30,26 +30,34 @@ module lb_slice_engine (
   input  logic [7:0]           head_blade,
   input  logic [8:0]           head_bucket0,
   input  logic [8:0]           head_bucket1,
+  input  logic                 head_used,
   output logic                 stash_pop,
   output logic                 stash_park,
   output logic [95:0]          park_key,
   output logic [7:0]           park_blade,
   output logic [8:0]           park_bucket0,
   output logic [8:0]           park_bucket1,
+  output logic                 park_used,
   input  logic                 stash_park_done,
   output logic                 stash_release,
   output logic                 stash_drop_walk_slot,
 
-  // used bit of the row at ram_address
+  // used bit of the row at ram_address, and way hits still on their way to it
   input  logic                 used_bit,
+  input  logic                 used_pending,
+  input  logic                 used_late,      // way hit on cand_source, compared before the candidate left the row
   output logic                 used_write,
   output logic                 used_write_armed,
   output logic                 used_value,
 
   // lookup search of the engine registers, edge 8
+  input  logic                 search_valid,
   input  logic [95:0]          search_key,
   output logic                 search_hit,
   output logic [7:0]           search_blade,
+  output logic                 written_hit,
+  output logic [9:0]           written_address,
+  output logic [9:0]           cand_source,
 
   output logic                 check_error
 );
@@ -81,7 +89,6 @@ module lb_slice_engine (
   logic [2:0]   moves_q;
   logic         displace_q;
   logic         first_write_q;
-  logic         refresh_q;
 
   // SRAM request
   logic         request_q;
@@ -99,11 +106,16 @@ module lb_slice_engine (
   logic [8:0]   cand_bucket0_q;
   logic [8:0]   cand_bucket1_q;
   logic         cand_live_q;
+  logic [9:0]   cand_source_q;   // row that the candidate was displaced from
+  logic         cand_fresh_q;    // displaced at the last edge
+  logic         cand_hit;
+  logic         cand_search_hit; // a lookup of this cycle hits the candidate
 
   // written entry, searched until two cycles after its write
   logic         written_live_q;
   logic         written_old_q;
   logic         written_first_q;
+  logic [9:0]   written_address_q;
   logic         hold_expire;
 
   // read pipeline
@@ -148,7 +160,24 @@ module lb_slice_engine (
   assign ram_write = write_q;
   assign ram_clearing = clearing_q;
   assign ram_address = address_q;
-  assign ram_wdata = wdata_q;
+
+  // An aging write takes the used bit of its own cycle, so a hit that lands
+  // after the decision still keeps the entry.
+  logic         aging_write;
+  logic         live_used;
+  logic [2:0]   live_fields;
+
+  assign aging_write = (state_q == WRITE) & aging_op_q;
+  assign live_used = used_bit | used_pending;
+  assign live_fields = live_used ? 3'b001 : wdata_q[106:104];
+
+  always_comb begin
+    ram_wdata = wdata_q;
+    if (aging_write) begin
+      ram_wdata[106:104] = live_fields;
+      ram_wdata[122:120] = wdata_q[122:120] ^ wdata_q[106:104] ^ live_fields;
+    end
+  end
   assign ready = ready_q;
 
   // READ PIPELINE
@@ -304,18 +333,19 @@ module lb_slice_engine (
   assign park_blade = cand_blade_q;
   assign park_bucket0 = cand_bucket0_q;
   assign park_bucket1 = cand_bucket1_q;
+  assign park_used = cand_used_q | cand_search_hit;
   assign stash_release = ((state_q == HOLD) & hold_expire) | ((state_q == DECIDE) & ~aging_op_q & duplicate);
   assign stash_drop_walk_slot = (hold_expire & written_first_q) | ((state_q == DECIDE) & ~aging_op_q & duplicate);
   assign used_write = used_write_armed & grant;
-  assign used_write_armed = (state_q == WRITE) & (~aging_op_q | refresh_q);
-  assign used_value = ~aging_op_q & cand_used_q;
+  assign used_write_armed = state_q == WRITE;
+  assign used_value = ~aging_op_q & (cand_used_q | cand_search_hit);
 
   // SEARCH
-  logic         cand_hit;
-  logic         written_hit;
-
   assign cand_hit = cand_live_q & (cand_key_q == search_key);
+  assign cand_search_hit = search_valid & cand_hit;
   assign written_hit = written_live_q & (wdata_q[95:0] == search_key);
+  assign written_address = written_address_q;
+  assign cand_source = cand_source_q;
   assign search_hit = cand_hit | written_hit;
   assign search_blade = cand_hit ? cand_blade_q : wdata_q[103:96];
 
@@ -371,16 +401,34 @@ module lb_slice_engine (
       cand_key_q <= head_key;
       cand_blade_q <= head_blade;
       cand_age_q <= 2'd0;
-      cand_used_q <= 1'b0;
       cand_bucket0_q <= head_bucket0;
       cand_bucket1_q <= head_bucket1;
     end else begin
       cand_key_q <= read_row_q[95:0];
       cand_blade_q <= read_row_q[103:96];
       cand_age_q <= read_row_q[106:105];
-      cand_used_q <= used_bit;
       cand_bucket0_q <= row_bucket0_q;
       cand_bucket1_q <= row_bucket1_q;
+      cand_source_q <= address_q;
+    end
+  end
+
+  // CANDIDATE USED BIT
+  // A displaced entry takes the row's bit and every way hit on the row that
+  // has not reached it yet. A lookup that compared in the cycle of the
+  // displacement is seen one edge later through used_late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_fresh_q <= 1'b0;
+    end else begin
+      cand_fresh_q <= cand_from_row;
+    end
+    if (cand_from_stash) begin
+      cand_used_q <= head_used;
+    end else if (cand_from_row) begin
+      cand_used_q <= used_bit | used_pending;
+    end else begin
+      cand_used_q <= cand_used_q | cand_search_hit | (cand_fresh_q & used_late);
     end
   end
 
@@ -402,7 +450,6 @@ module lb_slice_engine (
       first_step_q <= 1'b0;
       moves_q <= '0;
       displace_q <= 1'b0;
-      refresh_q <= 1'b0;
       timer_q <= '0;
       aging_pending_q <= 1'b0;
       aging_row_q <= '0;
@@ -500,7 +547,6 @@ module lb_slice_engine (
             aging_row_q <= aging_row_q + 10'd1;
             state_q <= IDLE;
           end else if (aging_op_q) begin
-            refresh_q <= used_bit;
             request_q <= 1'b1;
             write_q <= 1'b1;
             state_q <= WRITE;
@@ -523,13 +569,9 @@ module lb_slice_engine (
             write_q <= 1'b0;
             aging_row_q <= aging_row_q + 10'd1;
             state_q <= IDLE;
-          end else if (aging_op_q && !refresh_q && used_bit) begin
-            // A hit arrived after the decision: decide again so the entry is kept
-            request_q <= 1'b0;
-            write_q <= 1'b0;
-            state_q <= DECIDE;
           end else if (grant) begin
             written_live_q <= 1'b1;
+            written_address_q <= address_q;
             written_old_q <= 1'b0;
             written_first_q <= first_write_q;
             first_step_q <= 1'b0;

@@ -7,7 +7,9 @@ module lb_slice_stash #(
   input  logic        scan_en,
 
   // search, edge 8
+  input  logic        search_valid,
   input  logic [95:0] search_key,
+  input  logic        bypass_hit,     // hit on the learn of the last cycle
 
   // select, edge 9
   output logic        hit_any,
@@ -27,12 +29,14 @@ module lb_slice_stash #(
   output logic [7:0]  head_blade,
   output logic [8:0]  head_bucket0,
   output logic [8:0]  head_bucket1,
+  output logic        head_used,
   input  logic        pop,
   input  logic        park,
   input  logic [95:0] park_key,
   input  logic [7:0]  park_blade,
   input  logic [8:0]  park_bucket0,
   input  logic [8:0]  park_bucket1,
+  input  logic        park_used,
   output logic        park_done,
   input  logic        release_slot,   // walk ended without parking
   input  logic        drop_walk_slot  // the walk's own entry has left the slot
@@ -50,6 +54,10 @@ module lb_slice_stash #(
   logic [DEPTH-1:0] tail_q;          // one-hot, next free position
   logic [DEPTH-1:0] head_mask_q;     // positions at or after the head
   logic [DEPTH-1:0] walk_slot_q;     // one-hot, slot reserved by the running walk
+  logic [DEPTH-1:0] learn_slot_q;    // one-hot, slot of the last learn
+  logic [DEPTH-1:0] used_q;
+  logic [DEPTH-1:0] used_set;
+  logic [DEPTH-1:0] key_match;
   logic [COUNT_WIDTH-1:0] count_q;   // entries waiting in insert order
   logic [COUNT_WIDTH-1:0] occupied_q;  // waiting entries plus the reserved slot
   logic [COUNT_WIDTH-1:0] count_next;
@@ -103,12 +111,37 @@ module lb_slice_stash #(
   end
 
   // SEARCH
+  for (genvar i = 0; i < DEPTH; i++) begin : g_match
+    assign key_match[i] = search_valid_q[i] & (entry_key[i] == search_key);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_q <= '0;
     end else begin
+      hit_q <= key_match;
+    end
+  end
+
+  // USED BITS
+  // A learned entry starts clear, a parked one keeps the candidate's bit.
+  assign used_set = (key_match & {DEPTH{search_valid}}) | (learn_slot_q & {DEPTH{bypass_hit}});
+  assign head_used = |(head_q & (used_q | used_set));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_q <= '0;
+      learn_slot_q <= '0;
+    end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        hit_q[i] <= search_valid_q[i] & (entry_key[i] == search_key);
+        if (write && tail_q[i]) begin
+          used_q[i] <= ~learn & park_used;
+        end else begin
+          used_q[i] <= used_q[i] | used_set[i];
+        end
+      end
+      if (learn) begin
+        learn_slot_q <= tail_q;
       end
     end
   end

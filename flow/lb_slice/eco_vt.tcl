@@ -31,6 +31,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # Shift paths are repaired in the functional session, as in the ECO stage
 unset_case_analysis [get_ports scan_en]
+# Shift mode times scan_en from the clock, so its hold at the scan enables
+# is repaired here with the scan paths
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Targets in ps over the limits, and floors that a swap may not break. The

@@ -10,6 +10,9 @@ source $::env(FLOW_DIR)/scripts/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+# Shift mode times scan_en from the clock, so its hold at the scan enables
+# is repaired here with the scan paths
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/$::env(LEVEL)/route.tcl

@@ -157,9 +157,16 @@ if {$hold_wns < 0} { fail "hold WNS [format %.1f $hold_wns] ps" }
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pin} -digits 1 > $reports/paths_max.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pin} -digits 1 > $reports/paths_min.txt
+# Unclocked registers, unconstrained endpoints, missing port delays and loops
+# fail the session: a register that the mode leaves unclocked is timed nowhere.
+set setup_text [capture { check_setup -verbose }]
 set out [open $reports/check_setup.txt w]
-puts -nonewline $out [capture { check_setup -verbose }]
+puts -nonewline $out $setup_text
 close $out
+set setup_lines [lsearch -all -inline -not [split $setup_text \n] {}]
+if {[llength $setup_lines]} {
+  fail "check_setup: [llength $setup_lines] lines, first: [lindex $setup_lines 0]"
+}
 
 # CLOCK ARRIVALS
 # Mean clk arrival at the top's own registers and at each slice's, with the
