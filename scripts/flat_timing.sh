@@ -17,6 +17,9 @@ declare -A pids
 for mode in $modes; do
   sdc=$here/constraints/comacchio_lb_$mode.sdc
   [ -f "$here/constraints/comacchio_lb_flat_$mode.sdc" ] && sdc=$here/constraints/comacchio_lb_flat_$mode.sdc
+  # FLAT_SDC_<mode> puts another SDC in, for the check cases
+  override=FLAT_SDC_$mode
+  [ -n "${!override:-}" ] && sdc=${!override}
   for corner in $corners; do
     session=${mode}_$corner
     libs=FLAT_LIBS_$corner
