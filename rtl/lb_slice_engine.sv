@@ -162,13 +162,19 @@ module lb_slice_engine (
   assign ram_address = address_q;
 
   // An aging write takes the used bit of its own cycle, so a hit that lands
-  // after the decision still keeps the entry.
+  // after the decision still keeps the entry. The row's bit is read a cycle
+  // ahead, since the 1,024-bit read is too slow for the SRAM's write data.
   logic         aging_write;
+  logic         used_bit_q;
   logic         live_used;
   logic [2:0]   live_fields;
 
+  always_ff @(posedge clk) begin
+    used_bit_q <= used_bit | used_pending;
+  end
+
   assign aging_write = (state_q == WRITE) & aging_op_q;
-  assign live_used = used_bit | used_pending;
+  assign live_used = used_bit_q | used_pending;
   assign live_fields = live_used ? 3'b001 : wdata_q[106:104];
 
   always_comb begin
