@@ -208,11 +208,20 @@ run of it on the frozen RTL is recorded.
        phase in the first cycle is accepted and then lost, and a write
        disappears.
      - serious
-     - ``ahb_hreadyout`` is held low while the AHB domain is in reset, until
-       the synchronized ``hresetn`` releases.
-     - ``reset_ahb``, in ``signoff_top_r5``, with an access in the first
-       cycle after the reset ends and ``hresetn`` asserted in each cycle of a
-       core access.
+     - The slave refuses every address phase that it samples in reset with
+       the two-cycle ERROR, and the transfer has no effect. Otherwise
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY in reset, so IDLE
+       transfers get a zero-wait OKAY, and ``ahb_hreadyout`` is high from the
+       third ``hclk`` edge that samples ``hresetn`` low (the fourth when that
+       edge starts an ERROR). With ``hresetn``
+       released between edges E0 and E1, an address phase at E1 or E2 is
+       refused and the first one carried out is at E3. Software waits three
+       ``hclk`` edges after ``hresetn`` rises, or polls until an access gives
+       OKAY.
+     - ``reset_ahb``, with IDLE transfers during the reset, SCRATCH, AGING,
+       MAP and COMMAND writes at E1, E2 and E3, and ``hresetn`` asserted in
+       each cycle of a core access. It has no recorded run on the current
+       RTL.
    * - 16
      - If the slice's SDC put 440 ps of external delay on its ports, the slice
        could take up to 840 - 25 - 440 = 375 ps inside while the top took its

@@ -437,12 +437,19 @@ logic.
      - 6 ``hclk`` cycles
      - Resets ID, STATUS, SCRATCH and the AHB state machine. The maps,
        roles, table, AGING, INJECT, counters and traffic are untouched, and
-       results continue. An access in flight is abandoned. If the core had
-       already taken it, the core completes it, and software finds out by
-       reading back.
-     - ``ahb_hreadyout`` is low from the synchronized assertion until two
-       ``hclk`` cycles after ``hresetn`` rises, so the first address phase
-       waits until the slave can carry it out.
+       results continue. An access still waiting ends with the two-cycle
+       ERROR. If the core had already taken it, the core completes it, and
+       software finds out by reading back.
+     - The AHB side is in reset from the third ``hclk`` edge that samples
+       ``hresetn`` low until after E2, where E1 is the first edge that
+       samples it high. ``ahb_hreadyout`` is high from the third edge, or the
+       fourth when the third starts an ERROR, and ``ahb_hresp`` is OKAY, so
+       IDLE transfers get a zero-wait OKAY. An address phase at E2 or earlier
+       is refused with the two-cycle ERROR and has no effect. The first one
+       carried out is sampled at E3 or later.
+
+The interconnect must drive ``ahb_hready`` from the slave that owns the data
+phase.
 
 When both are asserted, each domain follows its own rules, and the order of
 release does not matter. The lengths are derived under Resets in the
@@ -454,11 +461,14 @@ The chip brings the block up in this order:
 1. Run ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` at 0.
 2. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` for at
    least 6 ``hclk`` cycles, and release them in either order.
-3. Wait for STATUS.ready (address 0x0004, bit 0). Clearing takes 256 ``clk``
-   cycles after the core leaves reset. The MAC should hold traffic back until
-   then, or the chip must accept the loss of those headers.
-4. Write the next map through the MAP window (0x1000 to 0x1FFC).
-5. Write COMMAND.SWAP, then COMMAND.RETIRE, and start traffic.
+3. Wait at least three ``hclk`` edges after ``hresetn`` rises, then poll
+   STATUS.ready (address 0x0004, bit 0) until it is 1. Clearing takes 256
+   ``clk`` cycles after the core leaves reset. The MAC should hold traffic
+   back until then, or the chip must accept the loss of those headers.
+4. Enable aging in AGING (0x0018), with a limit and interval that keep an
+   entry longer than a session may be idle.
+5. Write the next map through the MAP window (0x1000 to 0x1FFC).
+6. Write COMMAND.SWAP, then COMMAND.RETIRE, and start traffic.
 
 Scan
 ----

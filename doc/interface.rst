@@ -304,8 +304,8 @@ its entry is held.
 
 The testbench accepts either the learned blade or the blade that the maps give
 in exactly two cases: a packet whose learn, or an earlier learn of the same key,
-was dropped, and a packet whose entry the aging sweep cleared within two cycles
-of its lookup reading the row.
+was dropped, and a packet whose lookup loaded its read data (edge 7) at most two
+cycles before the aging clear of that row.
 
 Maps and roles
 --------------
@@ -360,8 +360,9 @@ AHB registers
 
 Only word transfers (HSIZE = 2) at word-aligned addresses are accepted. Another
 size, or an address not in this table, gets an ERROR response. A write to a
-read-only register is ignored with OKAY. Registers on ``clk`` are reached by
-one handshake across the clock domains, with wait states until it completes.
+read-only register is ignored with OKAY. Bits not listed read 0, and writes to
+them are ignored. Registers on ``clk`` are reached by one handshake across the
+clock domains, with wait states until it completes.
 
 .. list-table::
    :header-rows: 1
@@ -438,42 +439,94 @@ A MAP write is a read-modify-write of the next map's row in the core domain.
 Aging
 -----
 
-When AGING.enable is 1, each slice visits its 1,024 table rows in turn. A visit
-starts once *interval* cycles have passed since the previous one started (an
-interval of 0 acts as 1) and the insert engine is free. A visit occupies the
-engine for 5 cycles on an empty row and 6 on a valid one, more when lookups
-hold its banks, and visits and inserts take turns while both wait. A sweep
-therefore takes about 1,024 x max(*interval*, 6) cycles. Each
-row has a used bit, set by every hit on its entry and moved with the entry. At
-a visit of a valid entry with good check bits:
+A learned entry starts with age 0 and its used bit clear. When AGING.enable is
+1, each slice visits its 1,024 table rows in turn. A visit starts once
+*interval* cycles have passed since the previous one started (an interval of 0
+acts as 1) and the insert engine is free. A visit occupies the engine for 5
+cycles on an empty row and 6 on a valid one, more when lookups hold its banks,
+and visits and inserts take turns while both wait. A sweep therefore takes
+about 1,024 x max(*interval*, 6) cycles. Each row has a used bit, set by every
+hit on its entry and moved with the entry. At a visit of a valid entry with
+good check bits:
 
 - if used is set, used is cleared and the age is written as 0,
 - otherwise the age is incremented, and when the new age reaches the limit the
   entry is cleared instead. A limit of 0 acts as 1.
 
-The used bit is sampled again when the clearing write is made, so a hit between
-the sweep's read and its write keeps the entry.
+The used bit is sampled again when the clearing write is made, so a hit whose
+read data was loaded three or more cycles before the clearing write keeps the
+entry.
 
 Check error injection
 ---------------------
 
 While INJECT.arm is 1, each slice inverts check bit 0 of the first entry that
-its insert engine writes into a table row after arm rose, once. Writing arm to
-0 rearms it for the next rise.
+an insert writes into a table row after arm rose. Aging writes are never
+inverted. Writing arm to 0 rearms it for the next rise.
 
 AHB behaviour
 -------------
 
-- ``ahb_hreadyout`` is low while the AHB domain is in reset, including the two
-  ``hclk`` cycles after ``hresetn`` rises, so the first address phase after
-  reset waits until the slave can carry it out.
+``ahb_hreadyout`` is high except in wait states and in the first cycle of an
+ERROR response. The interconnect drives ``ahb_hready`` from the slave that owns
+the data phase.
+
 - An access to a core register waits until the core acknowledges it. If the
   synchronized core ready bit falls while it waits, the access ends with a
   two-cycle ERROR response and the request is withdrawn.
 - While the core is in reset or clearing, an access to a core register gets an
-  ERROR response at once. ID, STATUS and SCRATCH always answer.
+  ERROR response at once. ID, STATUS and SCRATCH always answer, without wait
+  states.
 - The core accepts a request only after it has seen the request low since it
   became ready, so no request from before a core reset is carried out after it.
+
+An access to a core register has at most 11 wait states at the rated clocks
+(``clk`` 0.840 ns, ``hclk`` 2.5 ns). The worst case is a MAP access right
+behind another core access, with the first sample missed at each of the four
+synchronizer crossings, and each step below takes its longest time. A0 is the
+``hclk`` edge that samples the address phase, and times count from A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - done by
+   * - the previous access drops its request
+     - A−1
+   * - the core sees the request low (3 ``clk`` cycles) and drops its
+       acknowledge (1 cycle)
+     - 0.86 ns
+   * - the slave sees the acknowledge low (A1 missed, A2, A3) and raises the
+       request
+     - A4, 10.0 ns
+   * - the core sees the request (3 cycles) and accepts it (1 cycle)
+     - 13.36 ns
+   * - the MAP access is done and the acknowledge rises (7 cycles)
+     - 19.24 ns
+   * - the slave sees the acknowledge (A8 missed, A9, A10) and raises
+       ``ahb_hreadyout``
+     - A11
+
+The transfer completes at A12. For a MAP write after an idle bus the request
+rises at A2, and the bound is 9. Other core registers acknowledge 3 cycles
+after accepting the request and COUNT reads 3 to 5 cycles (5 while a counter
+carry is pending), so they stay within the same bound.
+
+The AHB side takes ``hresetn`` through two ``hclk`` flip-flops and is in reset
+from the third ``hclk`` edge that samples it low. With ``hresetn`` released
+between edges E0 and E1, the synchronized reset rises after E2. In reset:
+
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, so an IDLE transfer gets
+  a zero-wait OKAY.
+- An address phase sampled in reset, at E2 or earlier, is refused with the
+  two-cycle ERROR (``ahb_hreadyout`` low with ERROR, then high with ERROR) and
+  has no effect.
+- A transfer whose wait states are cut short by the reset also ends with the
+  two-cycle ERROR, and its request is withdrawn.
+
+The first address phase carried out after ``hresetn`` is one sampled at E3 or
+later. On reset entry ``ahb_hreadyout`` is high from the third edge that
+samples ``hresetn`` low, or from the fourth when that edge starts an ERROR.
 
 Ordering rules
 --------------
@@ -488,8 +541,10 @@ Ordering rules
    * - insert engine write of row Y, lookup that read Y before the write
      - the lookup finds the entry in an engine register, which holds it for
        two cycles after the write
-   * - aging clear of row Y, lookup that read Y just before it
-     - the lookup may hit or miss; both are accepted
+   * - aging clear of row Y, lookup whose read data from Y was loaded (edge 7)
+       at most two cycles before it
+     - The lookup may hit or miss, and the entry may be cleared after a hit.
+       Both are accepted.
    * - MAP write and SWAP
      - carried out in AHB order; a MAP write after SWAP lands in the new next map
    * - SWAP or RETIRE and lookups
@@ -500,26 +555,46 @@ Ordering rules
    * - ``hresetn`` during traffic
      - results continue unchanged
    * - ``hresetn`` during a core access
-     - the master sees no response; a request that the core has already
-       taken is carried out, one that it has not taken is not, and software
-       finds out by reading back
-   * - first access after ``hresetn``
-     - waits in its address phase until the AHB domain has left reset
+     - An access still waiting when the AHB side enters reset ends with the
+       two-cycle ERROR. A request that the core has already taken is carried
+       out, one that it has not taken is not, and software finds out by
+       reading back.
+   * - first access after ``hresetn``, released between ``hclk`` edges E0
+       and E1
+     - An address phase at E2 or earlier is refused with the two-cycle ERROR
+       and has no effect. One at E3 or later is carried out.
+       ``ahb_hreadyout`` is high throughout.
    * - first header after ``rst_n``
      - headers give results only once STATUS.ready is 1
 
 Reset lengths
 -------------
 
-``rst_n`` must be held low for at least 8 ``clk`` cycles. ``hresetn`` must be held low for at least 6 ``hclk`` cycles. Clearing
-takes 256 ``clk`` cycles after the core leaves reset.
+``rst_n`` must be held low for at least 8 ``clk`` cycles. ``hresetn`` must be
+held low for at least 6 ``hclk`` cycles. Clearing takes 256 ``clk`` cycles
+after the core leaves reset.
+
+After ``hresetn`` rises, software waits at least three ``hclk`` edges, or polls
+until an access gives OKAY, before its first transfer.
 
 Bring-up
 --------
 
 1. Release both resets and wait for STATUS.ready.
-2. Write the next map through MAP.
-3. Write COMMAND.SWAP, then COMMAND.RETIRE.
+2. Write AGING with enable set, with a limit and interval that keep an entry
+   longer than a session may be idle.
+3. Write the next map through MAP.
+4. Write COMMAND.SWAP, then COMMAND.RETIRE.
+
+A weight change goes as follows:
+
+1. Write the next map, then COMMAND.SWAP.
+2. Write COMMAND.RETIRE once every session that must keep its blade has sent a
+   packet since the SWAP.
+
+From the RETIRE on, a session without a table entry gets its current blade.
+That is the case for a session that has sent no packet since the SWAP and had
+no entry before it, and for one whose learns were dropped (COUNT k = 3).
 
 Table slice ports
 -----------------
@@ -541,7 +616,8 @@ Table slice ports
      - in
      - 1
      - west
-     - registered synchronous reset from the top, active low
+     - registered synchronous reset from the top, active low. The slice is in
+       reset from the second edge that samples it low.
    * - ``req_valid``
      - in
      - 1

@@ -194,8 +194,9 @@ which the lookup does not use it.
   check bits of both rows.
 - If either bucket holds the key with good check bits, the stash entry is a
   duplicate and is discarded.
-- Otherwise it writes the entry into a free bucket, meaning an invalid entry
-  or one with failing check bits.
+- Otherwise it writes the entry into bucket0 if that is free, otherwise into
+  bucket1. A free bucket holds an invalid entry or one with failing check
+  bits.
 - If both buckets are taken, it writes the entry over the resident of bucket0.
   The displaced entry is rehashed to its bucket in the other way and carried
   on in the victim register. Each move alternates ways, up to 8 moves.
@@ -265,12 +266,14 @@ When aging is enabled, the engine visits one row every interval and goes
 through all 1,024 rows in turn. A visit reads the row, then writes the age back
 as 0 (used was set), increments it, or clears the row when the new age reaches
 the limit. A cleared row holds zeros with the check bits of its address. The
-used bit is sampled again at the clearing write, so a hit between the visit's
-read and its write keeps the entry. Visits run between two inserts and never
-inside a walk, so a row that a walk has read does not change under it.
+used bit is sampled again at the clearing write, so a hit whose read data was
+loaded three or more cycles before the clearing write keeps the entry. Visits
+run between two inserts and never inside a walk, so a row that a walk has read
+does not change under it.
 
-A lookup that reads a row just before the aging write clears it may hit or
-miss. Ordering rules in the interface specification accepts both.
+A lookup whose read data was loaded at most two cycles before the aging write
+clears its row may hit or miss, and the entry may be cleared after a hit.
+Ordering rules in the interface specification accepts both.
 
 Check error injection
 ~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +285,9 @@ single noise injection test does in Implementation of High Reliable
 Fault-Tolerant Digital Filter Using Self-Checking Pulse-Train Residue
 Arithmetic Circuits (I. Introduction). The corrupted entry reads as a miss on
 every lookup and is counted. If the maps disagree, the miss learns the key
-again, and the insert then reuses the failing row.
+again, and the insert writes it into bucket0 when that is free, otherwise into
+the failing row. A failing row that stays is counted on every lookup that
+reads it.
 
 Clearing
 ~~~~~~~~
@@ -313,6 +318,11 @@ A slice therefore learns about 440 sessions reliably, and about 700 before
 learns are dropped, at best. The stash figures assume the engine places
 entries between learns as fast as it can, so a burst of new sessions drops
 learns sooner.
+
+Without aging, entries leave the table only at a core reset, so the table
+fills once and every later learn is dropped. An entry that was hit is cleared
+after between limit and limit + 1 sweeps without another hit, and a sweep is at
+most 1,024 x 65,535 cycles (56 ms).
 
 Maps and roles
 --------------
@@ -417,8 +427,9 @@ a synchronous reset, because the ASAP7 scan flip-flops have no reset pin, and
 an asynchronous assertion would reach them untimed. Each reset must therefore
 be held while its clock runs. Only control state and valid bits are reset, and
 data registers are not. The top's core reset reaches each slice as a
-registered synchronous reset on the slice's ``rst_n`` pin. ``test_mode``
-bypasses both synchronizers, so that the tester controls the resets.
+registered synchronous reset on the slice's ``rst_n`` pin, which the slice
+registers once more before using it. ``test_mode`` bypasses both
+synchronizers, so that the tester controls the resets.
 
 ``rst_n`` alone does the following:
 
@@ -438,13 +449,21 @@ bypasses both synchronizers, so that the tester controls the resets.
 - It returns ID, STATUS and SCRATCH and the AHB state machine to reset.
 - It leaves the maps, roles, table, AGING, INJECT, counters and traffic as
   they are, and results continue unchanged.
-- ``ahb_hreadyout`` is low from the synchronized assertion until two ``hclk``
-  cycles after ``hresetn`` rises, which is the release through the
-  synchronizer. The first address phase after reset waits until the slave can
-  carry it out.
-- An access in flight is abandoned. If the core had already taken its
-  request, the core completes it, so software reads back ROLES or the map word
-  to find out whether an interrupted access took effect.
+- The AHB side is in reset from the third ``hclk`` edge that samples
+  ``hresetn`` low. With ``hresetn`` released between ``hclk`` edges E0 and E1,
+  the synchronized reset rises after E2.
+- In reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, so an IDLE
+  transfer gets a zero-wait OKAY. ``ahb_hreadyout`` is high from the third
+  edge that samples ``hresetn`` low, or from the fourth when the third starts
+  an ERROR.
+- An address phase sampled in reset, at E2 or earlier, is refused with the
+  two-cycle ERROR and has no effect. The first address phase carried out is
+  one sampled at E3 or later, so software waits three ``hclk`` edges after
+  ``hresetn`` rises, or polls until an access gives OKAY.
+- An access still waiting when the AHB side enters reset ends with the
+  two-cycle ERROR, and its request is withdrawn. If the core had already taken
+  the request, the core completes it, so software reads back ROLES or the map
+  word to find out whether an interrupted access took effect.
 
 When both are asserted, each domain follows its own rules. The order of
 release does not matter, because the AHB side answers core accesses with ERROR
@@ -468,12 +487,13 @@ edge, so that no register leaves reset while another is still entering it.
      - ``clk`` cycles
    * - first sample of the falling pin, which may be missed
      - 1
-   * - offset of the slices' registered reset behind the top's
-     - 1
+   * - offset of the slices' reset behind the top's: the top's copy beside
+       each slice, the slice's own register, and the used-bit groups' register
+     - 3
    * - one edge with the whole core domain in reset
      - 1
    * - total
-     - 3
+     - 5
 
 - One shared edge clears every pipeline, because every stage's valid bit is
   reset at once.
@@ -483,32 +503,36 @@ edge, so that no register leaves reset while another is still entering it.
   to see ready fall. The reset itself need not cover this, because clearing
   keeps ready low for 256 cycles after release.
 
-The 8 cycles of the interface specification leave 5 cycles for reset
+The 8 cycles of the interface specification leave 3 cycles for reset
 distribution registers that timing may add in either level, each of which adds
 one cycle of offset.
 
-For ``hresetn`` the abandoned access's acknowledge must have fallen, and the
-AHB side must have seen it fall, before the AHB domain leaves reset. Otherwise
-the first access after reset could take that acknowledge as its own.
+For ``hresetn``, the acknowledge of an access that the reset interrupted must
+not reach the AHB side after it has left reset, or the first access after the
+reset could take it as its own. The core completes every request that it has
+accepted, so this acknowledge can rise after the request is withdrawn. The
+slave raises a new request only while it sees the acknowledge low, and no
+earlier than E4, so an acknowledge that has fallen by E2 is harmless. Times
+count from the edge at which the slave withdraws the request, the third
+``hclk`` edge that samples ``hresetn`` low.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - ``hclk`` cycles
-   * - first sample of the falling pin, which may be missed
-     - 1
-   * - core sees the request low (two stages and one missed sample) and drops
-       the acknowledge one cycle later, 4 ``clk`` cycles or 3.36 ns
-     - 2
-   * - AHB side sees the acknowledge low (two stages and one missed sample)
-     - 3
-   * - total
-     - 6
+   * - step
+     - time
+   * - latest acceptance of the withdrawn request, which rose one ``hclk``
+       cycle earlier (3 ``clk`` cycles to see it, 1 to accept it)
+     - 0.86 ns
+   * - MAP access acknowledged (7 ``clk`` cycles) and the acknowledge dropped
+       on the request low (1 cycle)
+     - 7.58 ns
+   * - E2, with ``hresetn`` low for 6 ``hclk`` cycles and its first sample
+       missed
+     - 10.0 ns
 
-This is the length in the interface specification, with no margin. The core
-must therefore drop the acknowledge, or not raise it, within one cycle of
-seeing the request low, even in the middle of an access.
+The 6 cycles of the interface specification leave 2.42 ns. With 5 cycles, E2
+could come at 7.5 ns, before the acknowledge falls.
 
 Test
 ----
