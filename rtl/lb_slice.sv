@@ -162,6 +162,7 @@ module lb_slice #(
   logic        engine_hit;
   logic [7:0]  engine_blade;
   logic        engine_written_hit;
+  logic        engine_written_late_hit;
   logic [9:0]  engine_written_address;
   logic [9:0]  engine_cand_source;
 
@@ -312,7 +313,7 @@ module lb_slice #(
       evt_drop_q <= drop;
       evt_check_error_q <= 2'(error0_s4) + 2'(error1_s4) + 2'(engine_error);
       learn_q <= learn;
-      used_set_q <= hit0_s4 | hit1_s4 | written_hit_s4;
+      used_set_q <= hit0_s4 | hit1_s4 | written_hit_s4 | engine_written_late_hit;
     end
     learn_blade_q <= prev_s4;
     if (hit0_s4) begin
@@ -331,7 +332,7 @@ module lb_slice #(
   assign used_pending = (used_set_q & (used_set_address_q == ram_address))
                       | (hit0_s4 & (row0_address_s4 == ram_address))
                       | (hit1_s4 & (row1_address_s4 == ram_address))
-                      | (written_hit_s4 & (engine_written_address == ram_address));
+                      | ((written_hit_s4 | engine_written_late_hit) & (engine_written_address == ram_address));
   assign used_late = (hit0_s4 & (row0_address_s4 == engine_cand_source))
                    | (hit1_s4 & (row1_address_s4 == engine_cand_source));
 
@@ -463,6 +464,7 @@ module lb_slice #(
     .search_hit          (engine_hit),
     .search_blade        (engine_blade),
     .written_hit         (engine_written_hit),
+    .written_late_hit    (engine_written_late_hit),
     .written_address     (engine_written_address),
     .cand_source         (engine_cand_source),
     .check_error         (engine_error)

@@ -56,6 +56,7 @@ module lb_slice_engine (
   output logic                 search_hit,
   output logic [7:0]           search_blade,
   output logic                 written_hit,
+  output logic                 written_late_hit, // the candidate was hit in the cycle of its write
   output logic [9:0]           written_address,
   output logic [9:0]           cand_source,
 
@@ -344,7 +345,7 @@ module lb_slice_engine (
   assign stash_drop_walk_slot = (hold_expire & written_first_q) | ((state_q == DECIDE) & ~aging_op_q & duplicate);
   assign used_write = used_write_armed & grant;
   assign used_write_armed = state_q == WRITE;
-  assign used_value = ~aging_op_q & (cand_used_q | cand_search_hit);
+  assign used_value = ~aging_op_q & cand_used_q;
 
   // SEARCH
   assign cand_hit = cand_live_q & (cand_key_q == search_key);
@@ -420,6 +421,20 @@ module lb_slice_engine (
   end
 
   // CANDIDATE USED BIT
+  // A hit on the candidate in the cycle of its write is too late for the
+  // 1,024 used bits, so it sets the written row one edge later instead.
+  logic         written_late_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_late_q <= 1'b0;
+    end else begin
+      written_late_q <= cand_search_hit & used_write & ~aging_op_q;
+    end
+  end
+
+  assign written_late_hit = written_late_q;
+
   // A displaced entry takes the row's bit and every way hit on the row that
   // has not reached it yet. A lookup that compared in the cycle of the
   // displacement is seen one edge later through used_late.
