@@ -49,6 +49,14 @@ set site 0.054
 set sram_y [expr {$margin + $side - $sram_height}]
 set sram_halo 2.0
 
+# M5 strap pairs of the grid: VSS centred at the offset from the core edge,
+# VDD beside it, the pair 0.312 um wide
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_half 0.06
+set strap_span 0.312
+set strap_clearance 1.0
+
 # Row segments under about 14 um beside a macro get no taps
 if {$column - $sram_halo < 14.0} {
   error [format "logic columns of %.2f um beside the SRAMs are too narrow for taps" [expr {$column - $sram_halo}]]
@@ -63,6 +71,25 @@ foreach inst $srams {
   set x [expr {$margin + $column * (1 + 2 * $way) + $slot * $sram_width}]
   set x [expr {round($x / $site) * $site}]
   set orient [expr {$bank == 0 ? "R0" : "MY"}]
+
+  # A pair of M5 straps (pdn.tcl) a quarter micron inside the pin edge left
+  # the router no way out of the pins (DRT-0255 on every pin of one SRAM).
+  # No pair may lie within 1 um inside a pin edge, and the SRAM moves away
+  # from its partner to clear one.
+  set first_pair [expr {$margin + $strap_offset - $strap_half}]
+  if {$bank == 0} {
+    set edge $x
+    set pair [expr {$first_pair + $strap_pitch * ceil(($edge - $strap_span - $first_pair) / $strap_pitch)}]
+    if {$pair < $edge + $strap_clearance} {
+      set x [expr {$x - ceil(($edge + $strap_clearance - $pair) / $site) * $site}]
+    }
+  } else {
+    set edge [expr {$x + $sram_width}]
+    set pair [expr {$first_pair + $strap_pitch * floor(($edge - $first_pair) / $strap_pitch)}]
+    if {$pair + $strap_span > $edge - $strap_clearance} {
+      set x [expr {$x + ceil(($pair + $strap_span + $strap_clearance - $edge) / $site) * $site}]
+    }
+  }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
   $inst setPlacementStatus FIRM
