@@ -563,7 +563,6 @@ Ordering rules
        and E1
      - An address phase at E2 or earlier is refused with the two-cycle ERROR
        and has no effect. One at E3 or later is carried out.
-       ``ahb_hreadyout`` is high throughout.
    * - first header after ``rst_n``
      - headers give results only once STATUS.ready is 1
 

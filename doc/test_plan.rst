@@ -23,9 +23,12 @@ that moved the pins:
   no result. Results must resume for headers sampled 268 cycles after that
   edge, which allows for the synchronizer, the slices' reset register and the
   ready registers.
-- ``ahb_hreadyout`` is low after every ``hclk`` edge that comes two edges
-  after one at which ``hresetn`` was sampled low, so from the synchronized
-  assertion until two cycles after the release. A core register access whose
+- While the AHB side is in reset, from the third ``hclk`` edge that samples
+  ``hresetn`` low until E2 after its release between E0 and E1, an IDLE
+  transfer gets a zero-wait OKAY and an address phase gets the two-cycle
+  ERROR and has no effect. The first transfer carried out has its address
+  phase at E3. The bench's interconnect gives ``ahb_hready`` from the slave
+  only while the slave owns the data phase. A core register access whose
   address phase comes while the core is surely in reset or clearing gets the
   two-cycle ERROR response and no other wait state. We take the core to be
   surely in reset once ``rst_n`` has been low for 3 ``clk`` and 3 ``hclk``
@@ -66,8 +69,9 @@ that moved the pins:
    * - An access in the first cycle after each reset ends, AHB port
      - ``reset_core``, ``reset_ahb``
      - A ROLES read starts in the first ``hclk`` cycle after ``rst_n`` rises
-       and gets ERROR at once. After ``hresetn`` the first access is driven
-       in the cycle in which the pin rises, and waits at least two cycles.
+       and gets ERROR at once. After ``hresetn`` an access with its address
+       phase at E1 or E2 gets the two-cycle ERROR and one at E3 is carried
+       out.
        This is an ID read once, and a MAP or SCRATCH read after every reset
        of the sweep below.
    * - Minimum length, each reset alone
@@ -98,6 +102,14 @@ that moved the pins:
        and a counter read, until 4 cycles after the transfer would have
        ended, which covers the acknowledge falling. The MAP word holds the
        old or the new value, and SCRATCH reads 0.
+   * - A write at each edge after ``hresetn`` behind an interconnect
+     - ``reset_ahb``
+     - 42 pulses of 6 ``hclk`` cycles with traffic running. Each is followed
+       by a word write to SCRATCH, AGING or a MAP word, or a COMMAND SWAP,
+       with its address phase at E1, E2 or E3, at four ``hclk`` phases, and
+       a read-back. IDLE transfers with HSEL high or low come first. E1 and
+       E2 get the two-cycle ERROR and the old value reads back, E3 ends OKAY
+       and the new value reads back, and every IDLE gets a zero-wait OKAY.
    * - In each cycle of a transfer between the clocks, both
      - ``reset_both``
      - Both pins fall in each ``clk`` cycle of a MAP write, from the address
