@@ -411,7 +411,7 @@ include handoff.mk
 # sign-off starts once the slice's has ended, since it reads its report.
 include checks.mk flat.mk
 
-OWN_CHECKS := flat-timing flat-timing-case check-scan-lb_slice check-scan-comacchio_lb \
+OWN_CHECKS := flat-timing flat-timing-case flat-timing-setup-case check-scan-lb_slice check-scan-comacchio_lb \
   check-fourstate check-physical-lb_slice check-physical-comacchio_lb check-cases \
   check-views check-views-case
 SIDE_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
