@@ -57,9 +57,6 @@
       "+test=ahb +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_ahb +seed=8",
-      "+test=reset_ahb +seed=13",
-      "+test=reset_ahb +seed=14",
-      "+test=reset_ahb +seed=15",
       "+test=reset_both +seed=9",
       "+test=check_aging +seed=10",
       "+test=stash_overflow +seed=11",

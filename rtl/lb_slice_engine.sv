@@ -162,9 +162,11 @@ module lb_slice_engine (
   assign ram_clearing = clearing_q;
   assign ram_address = address_q;
 
-  // An aging write takes the used bit of its own cycle, so a hit that lands
-  // after the decision still keeps the entry. The row's bit is read a cycle
-  // ahead, since the 1,024-bit read is too slow for the SRAM's write data.
+  // An aging write takes the used bit as it stood one cycle before, so a hit
+  // that lands after the decision still keeps the entry. The row's bit and
+  // the way hits on their way to it are read a cycle ahead, since the
+  // 1,024-bit read and the address compares are too slow for the SRAM's
+  // write data.
   logic         aging_write;
   logic         used_bit_q;
   logic         live_used;
@@ -175,7 +177,7 @@ module lb_slice_engine (
   end
 
   assign aging_write = (state_q == WRITE) & aging_op_q;
-  assign live_used = used_bit_q | used_pending;
+  assign live_used = used_bit_q;
   assign live_fields = live_used ? 3'b001 : wdata_q[106:104];
 
   always_comb begin
