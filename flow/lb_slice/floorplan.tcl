@@ -20,9 +20,12 @@ if {[llength $srams] != 4} {
 }
 
 # OUTLINE
-# A square core at 52% utilization once scan, taps and repair have added 15%
-# to the synthesized cell area.
-set utilization 0.52
+# A square core at 52.5% utilization once scan, taps and repair have added
+# 15% to the synthesized cell area. At 52% the 24,276-cell netlist took the
+# next 1.08 um step, to 137.16 um, and detailed routing then stopped with
+# DRT-0255 on the east pins of way 1 bank 1 with the SRAM at either of two
+# places; the 136.08 um core routes.
+set utilization 0.525
 set growth 1.15
 set side [expr {sqrt(($cell_area * $growth + $sram_area) / $utilization)}]
 set side [expr {ceil($side / 1.08) * 1.08}]
@@ -49,14 +52,6 @@ set site 0.054
 set sram_y [expr {$margin + $side - $sram_height}]
 set sram_halo 2.0
 
-# M5 strap pairs of the grid: VSS centred at the offset from the core edge,
-# VDD beside it, the pair 0.312 um wide
-set strap_pitch 5.4
-set strap_offset 0.3
-set strap_half 0.06
-set strap_span 0.312
-set strap_clearance 1.0
-
 # Row segments under about 14 um beside a macro get no taps
 if {$column - $sram_halo < 14.0} {
   error [format "logic columns of %.2f um beside the SRAMs are too narrow for taps" [expr {$column - $sram_halo}]]
@@ -71,25 +66,6 @@ foreach inst $srams {
   set x [expr {$margin + $column * (1 + 2 * $way) + $slot * $sram_width}]
   set x [expr {round($x / $site) * $site}]
   set orient [expr {$bank == 0 ? "R0" : "MY"}]
-
-  # A pair of M5 straps (pdn.tcl) a quarter micron inside the pin edge left
-  # the router no way out of the pins (DRT-0255 on every pin of one SRAM).
-  # No pair may lie within 1 um inside a pin edge, and the SRAM moves away
-  # from its partner to clear one.
-  set first_pair [expr {$margin + $strap_offset - $strap_half}]
-  if {$bank == 0} {
-    set edge $x
-    set pair [expr {$first_pair + $strap_pitch * ceil(($edge - $strap_span - $first_pair) / $strap_pitch)}]
-    if {$pair < $edge + $strap_clearance} {
-      set x [expr {$x - ceil(($edge + $strap_clearance - $pair) / $site) * $site}]
-    }
-  } else {
-    set edge [expr {$x + $sram_width}]
-    set pair [expr {$first_pair + $strap_pitch * floor(($edge - $first_pair) / $strap_pitch)}]
-    if {$pair + $strap_span > $edge - $strap_clearance} {
-      set x [expr {$x + ceil(($pair + $strap_span + $strap_clearance - $edge) / $site) * $site}]
-    }
-  }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
   $inst setPlacementStatus FIRM
