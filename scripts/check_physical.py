@@ -151,9 +151,9 @@ def main():
                              f"{values['no_rise']} | {values['min']:.1f} | {values['max']:.1f} | "
                              f"{values['mean']:.1f} | {values['max'] - values['min']:.1f} | "
                              f"{values['slew']:.1f} ({values['slew_pin']}) |")
-                if mode == "func" and values["no_rise"]:
+                if values["no_rise"]:
                     misses.append(f"{values['no_rise']} register clock pins of {clock} without a rising "
-                                  f"arrival at {corner}")
+                                  f"arrival in {mode} at {corner}")
 
         # LEVEL OFFSET
         # The slices' registers sit their own mean latency behind their clock pins

@@ -78,9 +78,8 @@ if {$::env(CHECK_SPEF) ne ""} {
 
 # REGISTER CLOCK PINS
 # Macro clock pins are left out, because the SRAM clocks are taken early on
-# purpose. In shift mode the kit's clock gate has no rising arc once scan_en
-# is a constant 1, so its registers get no rising arrival. They are counted,
-# and only their slew is read.
+# purpose. A register without a rising arrival is counted, and only its
+# slew is read.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
