@@ -304,7 +304,7 @@ module lb_slice_engine (
   assign age_limit = (age_limit_q == 2'd0) ? 3'd1 : {1'b0, age_limit_q};
 
   always_comb begin
-    if (used_bit) begin
+    if (live_used) begin
       aged_fields = 3'b001;
     end else if (age_next >= age_limit) begin
       aged_fields = 3'b000;
@@ -423,6 +423,9 @@ module lb_slice_engine (
   end
 
   // CANDIDATE USED BIT
+  // The row address stays the same from the read to the write of a step, so
+  // the bit read a cycle ahead serves the displaced entry too, and the
+  // 1,024-bit read feeds no other register.
   // A hit on the candidate in the cycle of its write is too late for the
   // 1,024 used bits, so it sets the written row one edge later instead.
   logic         written_late_q;
@@ -449,7 +452,7 @@ module lb_slice_engine (
     if (cand_from_stash) begin
       cand_used_q <= head_used;
     end else if (cand_from_row) begin
-      cand_used_q <= used_bit | used_pending;
+      cand_used_q <= used_bit_q | used_pending;
     end else begin
       cand_used_q <= cand_used_q | cand_search_hit | (cand_fresh_q & used_late);
     end
