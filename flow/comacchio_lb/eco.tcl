@@ -504,7 +504,15 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# A new cell that finds no free site within reach among the locked cells
+# (DPL-0036 on one of 50 slew buffers in a round of the top's ECO) is
+# placed again with every cell free to move; all wires are routed again
+# below in any case.
+if {[catch {detailed_placement} message]} {
+  puts "ECO: detailed placement among locked cells failed ($message); placing again with all cells free"
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 

@@ -95,6 +95,12 @@ if {[llength $removed]} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  # A new timing graph with the constraints kept, since remove_buffers
+  # leaves stale vertices (flow/scripts/eco.tcl); the parasitics are read
+  # again
+  sta::network_changed_non_sdc
+  estimate_parasitics -placement
+  read_extracted_wires $::env(RESULT_DIR)/6_hold_before.spef
 }
 report_worst_slack -max -digits 1
 

@@ -20,15 +20,15 @@ if {[llength $srams] != 4} {
 }
 
 # OUTLINE
-# A square core at 52.5% utilization once scan, taps and repair have added
-# 15% to the synthesized cell area. At 52% the 24,276-cell netlist took the
-# next 1.08 um step, to 137.16 um, and detailed routing then stopped with
-# DRT-0255 on the east pins of way 1 bank 1 with the SRAM at either of two
-# places; the 136.08 um core routes.
-set utilization 0.525
+# A square core at 52% utilization once scan, taps and repair have added
+# 15% to the synthesized cell area, rounded to the nearest 1.08 um step. The
+# next step up, 137.16 um for the 24,276-cell netlist, stopped detailed
+# routing with DRT-0255 on the east pins of way 1 bank 1 with the SRAM at
+# either of two places; the 136.08 um core routes.
+set utilization 0.52
 set growth 1.15
 set side [expr {sqrt(($cell_area * $growth + $sram_area) / $utilization)}]
-set side [expr {ceil($side / 1.08) * 1.08}]
+set side [expr {round($side / 1.08) * 1.08}]
 set margin 2.16
 set die [expr {$side + 2 * $margin}]
 puts [format "Cell area %.1f um2, SRAM area %.1f um2, core %.2f um square" $cell_area $sram_area $side]

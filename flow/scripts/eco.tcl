@@ -75,6 +75,14 @@ foreach {end setup} $failing {
 puts "ECO: removing [llength $removed] hold buffers"
 if {[llength $removed]} {
   remove_buffers {*}$removed
+  # remove_buffers leaves stale vertices in OpenSTA's graph: on the slice of
+  # 73f3b3a the setup repair after it stopped with STA-2300 ("vertex
+  # wire4782/A level 221 != bfs level 80") and, run first, the required-time
+  # search crashed (signal 11). The graph is built again with the
+  # constraints kept, which drops the parasitics, and the wires are
+  # extracted again.
+  sta::network_changed_non_sdc
+  source $::env(FLOW_DIR)/scripts/extraction.tcl
 }
 
 # The global router follows the repairs below from here on. It stopped on
