@@ -32,6 +32,30 @@ proc clock_source {net} {
   return ""
 }
 
+# Whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Tie cells and buffers left driving nothing once a scan output is cut loose
 proc remove_dead_drivers {net} {
   foreach iterm [$net getITerms] {
@@ -134,14 +158,19 @@ dict for {clock chains} $scan_chains {
     foreach flop $stripe {
       dict lappend by_gate [[[[lindex $flop 2] findITerm CLK] getNet] getName] $flop
     }
+    # The ungated flops come last, so that the flop driving the scan output,
+    # a port register that sign-off holds within 42 ps of the port registers'
+    # mean clock arrival, sits on the ungated tree. A chain that ended behind
+    # a gate put that flop 67.8 ps after the mean in the layout of 3037165.
     set gates {}
     dict for {gate members} $by_gate {
       set total 0.0
       foreach flop $members { set total [expr {$total + [lindex $flop 0]}] }
-      lappend gates [list [expr {$total / [llength $members]}] $gate]
+      set gated [behind_gate [[[lindex $members 0 2] findITerm CLK] getNet]]
+      lappend gates [list [expr {$total / [llength $members]}] $gate [expr {!$gated}]]
     }
     set order {}
-    foreach gate [lsort -real -index 0 $gates] {
+    foreach gate [lsort -integer -index 2 [lsort -real -index 0 $gates]] {
       lappend order {*}[serpentine [dict get $by_gate [lindex $gate 1]] $column_width]
     }
 
@@ -185,7 +214,8 @@ dict for {clock chains} $scan_chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
 
-    puts "Scan chain $chain on $clock: [llength $order] flops behind [dict size $by_gate] clock nets"
+    set end_gated [behind_gate [[[lindex $order end] findITerm CLK] getNet]]
+    puts "Scan chain $chain on $clock: [llength $order] flops behind [dict size $by_gate] clock nets, ending on [lindex {an ungated a gated} $end_gated] flop"
     puts $report "chain $chain clock $clock length [llength $order]"
     foreach flop $order {
       puts $report "  [$flop getName]"
