@@ -215,7 +215,7 @@ dict for {clock chains} $scan_chains {
     [$buffer findITerm Y] connect $out_net
 
     set end_gated [behind_gate [[[lindex $order end] findITerm CLK] getNet]]
-    puts "Scan chain $chain on $clock: [llength $order] flops behind [dict size $by_gate] clock nets, ending on [lindex {an ungated a gated} $end_gated] flop"
+    puts "Scan chain $chain on $clock: [llength $order] flops behind [dict size $by_gate] clock nets, ending on [lindex {{an ungated} {a gated}} $end_gated] flop"
     puts $report "chain $chain clock $clock length [llength $order]"
     foreach flop $order {
       puts $report "  [$flop getName]"
