@@ -219,7 +219,7 @@ eco-%: route-%
 	@$(STAGE) --name eco-$* \
 	  --stamp $(BUILD)/$*/stamps/eco --log $(BUILD)/$*/logs/eco.log \
 	  --inputs $(BUILD)/$*/6_route_unfilled.odb $(SDC_$*) $(SHARED_TCL) \
-	    flow/scripts/eco.tcl flow/scripts/extraction.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
+	    flow/scripts/eco.tcl flow/scripts/extraction.tcl flow/scripts/cts_gates.tcl flow/$*/route.tcl $(wildcard flow/$*/repair.tcl) \
 	  --outputs $(BUILD)/$*/6_eco.odb \
 	  -- $(call stage_env,$*) $(OPENROAD) flow/scripts/eco.tcl
 

@@ -89,6 +89,49 @@ if {[llength $removed]} {
 # the removed buffers' nets when it was started before them.
 global_route -start_incremental
 
+# PORT REGISTER CLOCKS ON THE EXTRACTED WIRES
+# Sign-off holds the registers on port paths within 42 ps (5% of the
+# period) of the registers' mean clock arrival, at every corner. The tree
+# stage sets the input registers' leaves on estimated wires, where the slice
+# of 73f3b3a had them 3 ps before the mean on average; extracted, they came
+# 32 to 47 ps before it at SS, and sign-off failed 12 of 176 port registers,
+# the worst 43.0 ps early (bucket1_s1[5]). Each leaf of the tree stage's
+# input registers (input_clock_*) whose earliest register is more than
+# port_early before the mean here gets delay cells ahead of its buffer, for
+# port_aim before the mean.
+set port_early 25.0
+set port_aim 12.0
+source $::env(FLOW_DIR)/scripts/cts_gates.tcl
+proc leaf_registers {buffer} {
+  set pins {}
+  foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$pin isInputSignal]} { lappend pins $pin }
+  }
+  return $pins
+}
+set mean [register_clock_mean max]
+set delayed 0
+foreach buffer [$block getInsts] {
+  if {![string match input_clock_* [$buffer getName]] || [string match *_delay* [$buffer getName]]} continue
+  set pins [leaf_registers $buffer]
+  if {![llength $pins]} continue
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin}]]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin}]]
+  if {$earliest >= $mean - $port_early} continue
+  set need [expr {min($mean - $port_aim - $earliest, $mean + $port_aim - $latest)}]
+  set cells [delay_pin [$buffer findITerm A] $need [$buffer getName]_eco_delay]
+  puts [format "ECO: %s registers %.1f to %.1f ps against a mean of %.1f ps, %d delay cells for %.1f ps" \
+    [$buffer getName] $earliest $latest $mean $cells $need]
+  incr delayed
+}
+puts "ECO: $delayed input leaves delayed"
+# The changed clock nets lose their extracted wires and take estimates for
+# the repairs below; the vt stage reads the routed result.
+if {$delayed} {
+  estimate_parasitics -placement
+  read_extracted_wires $spef_file
+}
+
 # REPAIR ON EXTRACTED WIRES
 repair_design_legal -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
