@@ -85,10 +85,6 @@ if {[llength $removed]} {
   source $::env(FLOW_DIR)/scripts/extraction.tcl
 }
 
-# The global router follows the repairs below from here on. It stopped on
-# the removed buffers' nets when it was started before them.
-global_route -start_incremental
-
 # PORT REGISTER CLOCKS ON THE EXTRACTED WIRES
 # Sign-off holds the registers on port paths within 42 ps (5% of the
 # period) of the registers' mean clock arrival, at every corner. The tree
@@ -131,6 +127,12 @@ if {$delayed} {
   estimate_parasitics -placement
   read_extracted_wires $spef_file
 }
+
+# The global router follows the repairs below from here on. It stopped on
+# the removed buffers' nets when it was started before them, and with the
+# clock edits above made after it, setup repair stopped with GRT-0703 (no
+# segment connects to the pin position).
+global_route -start_incremental
 
 # REPAIR ON EXTRACTED WIRES
 repair_design_legal -slew_margin 10 -cap_margin 10
