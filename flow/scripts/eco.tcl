@@ -122,16 +122,19 @@ foreach buffer [$block getInsts] {
 }
 puts "ECO: $delayed input leaves delayed"
 # The changed clock nets lose their extracted wires and take estimates for
-# the repairs below; the vt stage reads the routed result.
+# the repairs below; the vt stage reads the routed result. The new nets
+# have no global route, on which setup and slew repair stopped with
+# GRT-0703 (no segment connects to the pin position), so the slice is
+# routed globally again first; every net is routed again below in any case.
 if {$delayed} {
+  global_route -congestion_iterations 50
   estimate_parasitics -placement
   read_extracted_wires $spef_file
 }
 
 # The global router follows the repairs below from here on. It stopped on
 # the removed buffers' nets when it was started before them, and with the
-# clock edits above made after it, setup repair stopped with GRT-0703 (no
-# segment connects to the pin position).
+# clock edits above made after it, setup repair stopped with GRT-0703.
 global_route -start_incremental
 
 # REPAIR ON EXTRACTED WIRES
