@@ -116,26 +116,19 @@ foreach buffer [$block getInsts] {
   if {$earliest >= $mean - $port_early} continue
   set need [expr {min($mean - $port_aim - $earliest, $mean + $port_aim - $latest)}]
   set cells [delay_pin [$buffer findITerm A] $need [$buffer getName]_eco_delay]
+  # The repairs below leave the leaf's buffer and delay cells alone
+  set_dont_touch [get_cells [list [$buffer getName] [$buffer getName]_eco_delay_*]]
   puts [format "ECO: %s registers %.1f to %.1f ps against a mean of %.1f ps, %d delay cells for %.1f ps" \
     [$buffer getName] $earliest $latest $mean $cells $need]
   incr delayed
 }
 puts "ECO: $delayed input leaves delayed"
 # The changed clock nets lose their extracted wires and take estimates for
-# the repairs below; the vt stage reads the routed result. The new nets
-# have no global route, on which setup and slew repair stopped with
-# GRT-0703 (no segment connects to the pin position), so the slice is
-# routed globally again first; every net is routed again below in any case.
+# the repairs below; the vt stage reads the routed result.
 if {$delayed} {
-  global_route -congestion_iterations 50
   estimate_parasitics -placement
   read_extracted_wires $spef_file
 }
-
-# The global router follows the repairs below from here on. It stopped on
-# the removed buffers' nets when it was started before them, and with the
-# clock edits above made after it, setup repair stopped with GRT-0703.
-global_route -start_incremental
 
 # REPAIR ON EXTRACTED WIRES
 repair_design_legal -slew_margin 10 -cap_margin 10
@@ -157,7 +150,11 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets to route again"
 
-global_route -end_incremental
+# A new global route of the whole slice. With the router's incremental mode
+# around the repairs, the repairs stopped with GRT-0703 (no segment connects
+# to the pin position) once the input leaves had delay cells, whether the
+# cells went in before or after the mode was started.
+global_route -congestion_iterations 50
 set reports $::env(RESULT_DIR)/reports
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULT_DIR)/6_eco_unfilled.odb
