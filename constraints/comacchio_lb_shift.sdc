@@ -63,6 +63,8 @@ set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks h
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# scan_en against the other domain's clock: as slow as against its own
-set_max_delay 4840 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
-set_max_delay 4840 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# scan_en against the other domain's clock: as slow as against its own, one
+# shift period (10 ns) from the launching edge with the 4 ns input delay
+# included. The bound covers scan_en's paths into its own domain as well.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]

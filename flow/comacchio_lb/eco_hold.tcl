@@ -26,6 +26,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # more hold uncertainty in this stage
 set_clock_uncertainty -hold 20 [get_pins u_slice*/clk]
 
+# Hold at the scan enables and on the shift paths is repaired here too, with
+# scan_en timed from both clocks as the shift constraints time it. The
+# shift-mode repair of the wires stage left +10.0 ps on its estimates, and
+# after the later stages' routes sign-off read -5.7 ps at FF from scan_en to
+# 25 scan enables in the trial of 543bd53.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+
 puts "HOLD: before repair"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
@@ -114,6 +123,17 @@ puts "HOLD: after repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 set added [place_new_cells $statuses]
+
+# A new hold buffer joins the net that fed its loads, whose wires then miss
+# the new pin: in the trial of 543bd53 all 36 such nets reached sign-off
+# with partial parasitics. Those nets lose their wires too.
+foreach inst $added {
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 
 # The new buffers' nets, and any net whose wires the repair destroyed
 set unrouted [nets_without_wires]
