@@ -32,7 +32,10 @@ module lb_ahb_slave (
 
   localparam logic [31:0] ID_VALUE = 32'h434C4201;
 
-  state_t      state_q;
+  // Kept in this encoding: recoded one-hot by synthesis, the state register
+  // has no partner in the RTL, and the register-by-register comparison of
+  // the final netlist with the RTL fails on every register that reads it.
+  (* fsm_encoding = "none" *) state_t state_q;
   logic        ack_sync;
   logic        ready_sync;
   logic        start;
