@@ -397,9 +397,14 @@ at SS for the shares and at FF for hold:
      - 125 ps
      - +34.5 ps
 
-Flat timing closes on the clean build: ``func`` setup +5.8 ps at SS and hold
-+4.3 ps at FF, ``shift`` hold +6.9 ps at FF, and every slice port path within
-its budgets. The ``cfg_*`` and ``evt_*`` paths leave 1 and 2 ps of their
+Flat timing closed on the clean build of 24499c7, of the RTL before the
+repairs: ``func`` setup +5.8 ps at SS and hold +4.3 ps at FF, and every slice
+port path within its budgets. Its ``shift`` figures (hold +6.9 ps at FF) were
+taken with ``scan_en`` held at 1, which closes every clock gate to the timer,
+and cover only the ungated registers; the shift constraints now time
+``scan_en`` as an input, and flat timing fails on any register that
+``check_setup`` finds unclocked. No layout of the head has closed flat timing
+yet (``README.md``, Status). The ``cfg_*`` and ``evt_*`` paths leave 1 and 2 ps of their
 440 ps outside, because the top's flow holds only each whole path to 715 ps.
 The slice's views limit the slew at each input pin to 60 ps (50 ps at
 ``clk``), which a chip or top that drives a slice must meet; the clean build's
@@ -517,8 +522,7 @@ cells), and the longest takes 1,275 shift cycles. Every chain shifted clean
 in the project's scan simulation on the placed top with the slice after its
 clock tree (``runs/spares_r1.rst``). The clean build of 24499c7 predates the
 spares. Its 23,576 flip-flops shifted clean on the final netlists
-(``runs/clean_24499c7.rst``), and flat timing of ``shift`` passes there at
-both corners, +6.9 ps of hold at FF. Only ``func`` and ``shift`` are
+(``runs/clean_24499c7.rst``). Only ``func`` and ``shift`` are
 constrained.
 
 Spare cells
@@ -721,9 +725,11 @@ late view alone (``runs/views_r1.rst``).
 Known limits and open misses
 ----------------------------
 
-``signoff/pending`` is empty. The clean build's slice ends at 53.5%
-utilization, inside the planned 52 ± 3%, with 1,092 hold buffers; the top
-holds 3,888 (``runs/clean_24499c7.rst``).
+No layout of the head is signed off at both levels; ``signoff/pending``
+lists each check that fails on the trial layouts of
+``runs/repair_layouts.rst``. The clean build's slice ended at 53.5%
+utilization, inside the planned 52 ± 3%, with 1,092 hold buffers, and its
+top held 3,888 (``runs/clean_24499c7.rst``).
 
 Other limits:
 
@@ -751,9 +757,10 @@ Other limits:
      - ``cfg_*`` at 439 ps and ``evt_*`` at 438 ps outside
      - ``runs/clean_24499c7.rst``
    * - The size limits plan 24,000 cells for the slice and 16,000 for the
-       top. The synthesized netlists of the head are within the size check's
-       bar.
-     - 24,655 and 12,630 synthesized cells
+       top. The size check passed on the trial layouts' netlists (slice
+       24,655 synthesized cells, top 12,630); the head's top synthesizes to
+       12,523.
+     - 24,655 and 12,523 synthesized cells
      - ``signoff/*.limits.toml``
    * - Mutant survivors. New checks kill top 92 and 105 and slice 11, 19,
        31, 94 and 103; top 93 is argued equivalent at the ports without a

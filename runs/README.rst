@@ -878,3 +878,58 @@ files the run used.
      - 0 (routing); DRC not finished
      - 2,757 (cells)
      - trial_5190de9.rst
+   * - repair_layouts (lay)
+     - lb_slice
+     - 3037165
+     - GDS and sign-off: fails setup (−27.1 ps at ``cand_used_q``), port register skew (67.8 ps, a chain end behind a gate) and clock pin slew (76.9 ps at TT)
+     - −27.1
+     - −110.4
+     - +3.9
+     - 
+     - 0 (routing), DRC pass
+     - 19,712 (die)
+     - repair_layouts.rst
+   * - repair_layouts (lay)
+     - comacchio_lb
+     - 3037165
+     - stopped in the first ECO round (DPL-0036 on one slew buffer)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - repair_layouts.rst
+   * - repair_layouts (lay2)
+     - lb_slice
+     - 73f3b3a to routing, 543bd53 from the ECO on
+     - GDS and sign-off: 26 checks pass; fails port register skew (43.0 ps, 12 of 176 port registers) and ``record``
+     - +5.0
+     - 0.0
+     - +3.0
+     - 
+     - 0 (routing), DRC pass
+     - 19,712 (die)
+     - repair_layouts.rst
+   * - repair_layouts (lay2)
+     - comacchio_lb
+     - 543bd53
+     - GDS and sign-off on the slice above: fails parasitics and LVS (36 open hold-buffer nets), func setup (−15.8 ps), shift setup (scan_en bound) and shift hold (−5.7 ps); flat timing refused
+     - −15.8
+     - 
+     - +6.2 (flow), −5.7 (shift, sign-off)
+     - 
+     - 0 (routing), 36 opens
+     - 
+     - repair_layouts.rst
+   * - repair_layouts (lay3)
+     - lb_slice
+     - 3e9bb86 to routing, 1390646 ECO, 904d631 from the threshold stage
+     - GDS and sign-off (``--record``): 26 checks pass; fails hold at FF (−0.8 ps, 2 endpoints)
+     - +2.0
+     - 0.0
+     - −0.8
+     - 
+     - 0 (routing), DRC pass
+     - 19,712 (die)
+     - repair_layouts.rst

@@ -16,15 +16,15 @@ comacchio_lb,timed_endpoints,15890
 comacchio_lb,wire_length_um,309796
 lb_slice,bench_latency_cycles,11
 lb_slice,bench_throughput_mpps,1190.48
-lb_slice,cell_area_um2,4206.5
+lb_slice,cell_area_um2,4264.04
 lb_slice,core_area_um2,18517.8
 lb_slice,die_area_um2,19712.2
 lb_slice,excepted_endpoints,0
-lb_slice,exceptions,2
-lb_slice,hold_slack_ns,0.003675
+lb_slice,exceptions,1
+lb_slice,hold_slack_ns,-0.000798
 lb_slice,period_ns,0.84
-lb_slice,power_mw,28.3643
-lb_slice,setup_slack_ns,0.005856
-lb_slice,synth_cells,23957
-lb_slice,timed_endpoints,21444
-lb_slice,wire_length_um,342984
+lb_slice,power_mw,28.9914
+lb_slice,setup_slack_ns,0.002031
+lb_slice,synth_cells,24655
+lb_slice,timed_endpoints,27035
+lb_slice,wire_length_um,338634
