@@ -933,3 +933,14 @@ files the run used.
      - 0 (routing), DRC pass
      - 19,712 (die)
      - repair_layouts.rst
+   * - repair_layouts (lay3)
+     - comacchio_lb
+     - 33015d9, on the slice above
+     - GDS and sign-off: 25 checks pass; fails setup (−24.7 ps by the slices' views), the RTL comparison (recoded state register), levels and record; flat timing fails (``check_setup`` in ``func``, ``scan_en`` −535.4 ps in ``shift`` at SS)
+     - −24.7 (flat +4.3 in ``func``)
+     - −35.0
+     - +2.6 (flat +3.2)
+     - 
+     - 0 (routing), DRC pass
+     - 124,851 (die)
+     - repair_layouts.rst

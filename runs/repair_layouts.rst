@@ -145,8 +145,11 @@ setup (TNS −157.4 ps) and +8.2 ps hold, detailed route to 0 violations in
 its clock edits and +10.8 ps after repair, with no legalization failure;
 the second round +3.2 ps; the hold stage 36 hold buffers, +6.2 ps hold and
 +3.5 ps setup. Sign-off (``-j 3``, with the slice's sign-off report of this
-clone) fails three checks besides those still running at the time of this
-record:
+clone) ended ``SIGNOFF FAIL comacchio_lb (not signed off): 21 passed;
+failed: rtl, routing, lvs, parasitics, slack, clocks, levels, record``.
+DRC passed after 4,368 s and the mutation check after 3,763 s; ``levels``
+fails on the slice's failed report and ``record`` on the figures of
+24499c7. The others:
 
 .. code-block:: text
 
@@ -155,6 +158,10 @@ record:
    fail setup/shift/SS: -4.0943 ns (at least 0), scan_en to u_ahb_slave.u_gate_scratch.u_icg/SE; 3407 of 11385 endpoints miss, by 8135 ns in all
    fail hold/shift/FF: -0.005692 ns (at least 0), scan_en to u_dispatch.g_request[3].key_q[46]$_DFF_P_/SE; 25 of 11382 endpoints miss, by 0.05519 ns in all
    fail opens: 36 of 19568 nets open: _02699_ (hold9621/A on M1 at 4.356 306.378 um does not reach _14239_/B), ...
+   fail opens: 36 of 19566 signal nets open: _02699_ (hold9621/A on M1 at 4.347 306.315 um does not reach _14239_/B), ...
+   fail port_skew/func/TT/clk: 0.051249 ns (at most 0.042), u_return.res_blade[0]$_SDFF_PN0_/CLK at 0.3791, mean 0.3279; 11 of 457 port registers over
+   fail port_skew/func/FF/clk: 0.056974 ns (at most 0.042), u_return.res_blade[0]$_SDFF_PN0_/CLK at 0.3152, mean 0.2582; 27 of 457 port registers over
+   fail registers: 83 of 3410 registers' next states differ from the RTL: u_ahb_slave.ahb_hrdata[0], ... and 78 more
 
 and flat timing refuses the assembly on the same 36 nets (``FLAT FAIL: 36
 loaded drivers without parasitics (limit 10)``), so it gave no figures.
@@ -177,6 +184,15 @@ loaded drivers without parasitics (limit 10)``), so it gave no figures.
 - The setup miss of 15.8 ps from ``u_map_path.map_cur_blade[4]`` to
   ``u_slice0`` is on a top-to-slice path that the top's flow holds to
   715 ps with the slice's views; it is not mended.
+- RTL comparison: synthesis recoded the AHB slave's state register one-hot
+  (``state_q[3]`` and ``state_q[4]`` have no partner in the RTL), and the
+  83 registers that read it, all in ``u_ahb_slave``, differ register by
+  register; ``equiv`` passes. The state register now keeps its encoding
+  (``fsm_encoding = "none"``, 0755cd2), which gives a top of 12,523
+  synthesized cells with ``state_q[0]`` to ``state_q[2]``.
+- Port register skew passes at SS and fails at TT and FF: ``u_return``'s
+  result registers come 51.2 ps (TT) and 57.0 ps (FF) after the mean. The
+  top's port register stage balances at SS only; it is not mended.
 
 Slice of 3e9bb86 to 904d631 (clone ``lay3``, 6 threads)
 --------------------------------------------------------
@@ -239,3 +255,94 @@ The project's own checks on this slice: ``make check-scan-lb_slice`` passes
 ``make check-physical-lb_slice`` passes (53.8% utilization with the SRAMs,
 12.2% SLVT, every register clock pin with a rising arrival in both modes,
 worst clock pin slew 68.1 ps at SS and 54.1 ps at TT).
+
+Top of 33015d9 on the slice of ``lay3`` (6 threads)
+---------------------------------------------------
+
+Started at 04:17 on the slice's views of 1390646, whose Liberty and LEF
+files are the same as 904d631's (same MD5 sums). The clone moved to
+33015d9 while the top was in its tree stage, before any stage that the
+commit changes (the hold stage and the wires stage's shift SDC) had
+started. Synthesis to GDS in 111 minutes: global route −13.0 ps setup and
++7.1 ps hold; routing 804 s to 0 violations; the ECO rounds +10.1 ps and
++12.6 ps after repair, with no legalization failure; the wires stage's
+shift-mode hold +10.0 ps; the hold stage 18 hold buffers, 36 nets routed
+again, hold +6.2 ps and setup +0.3 ps.
+
+Sign-off (``signoff run signoff/comacchio_lb.toml -j 8``): parasitics,
+routing, LVS, grid, IR drop, power, electrical, equivalence, crossings,
+the bench, coverage, gate-level simulation, sdc and constrained pass; the
+36 open nets of ``lay2`` are gone, and shift-mode setup and hold pass. It
+fails:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.024685 ns (at least 0), u_map_path.map_cur_blade[5]$_DFF_P_/QN to u_slice0/map_cur_blade[5]; 3 of 7894 endpoints miss, by 0.03499 ns in all
+   fail registers: 83 of 3412 registers' next states differ from the RTL: u_ahb_slave.ahb_hrdata[0], ... and 78 more
+
+The second is the one-hot state register that 0755cd2 keeps from being
+recoded; this top was synthesized before it.
+
+Flat timing (``make flat-timing NUM_CORES=4``, both levels' final netlists
+and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - verdict
+   * - ``func`` SS
+     - +4.3 ps
+     - +24.7 ps
+     - FAIL on ``check_setup``
+   * - ``func`` FF
+     - +148.5 ps
+     - +3.2 ps
+     - FAIL on ``check_setup``
+   * - ``shift`` SS
+     - −535.4 ps (TNS −224,489 ps)
+     - +24.7 ps
+     - FAIL
+   * - ``shift`` FF
+     - +564.3 ps
+     - +3.2 ps
+     - pass
+
+- ``func``: ``check_setup`` reports 27 lines: ``hresetn`` and ``rst_n``
+  without an input delay (the SDC bounds them to their synchronizers with
+  ``set_max_delay`` alone), the two synchronizers' first stages, and 21
+  scan inputs (``SI``) as unconstrained endpoints: the same four flops in
+  each slice and five top flops. Flat timing fails on any such
+  line since fcdb39f; these have not been looked into.
+- ``shift`` at SS: ``scan_en`` reaches the slices' clock gates 10,445 ps
+  after the launching edge, against the 10 ns bound: 0.45 ns of clock
+  latency at the reference register, 4.0 ns of input delay, 4.1 ns through
+  the top's chain of placed buffers to ``u_slice0/scan_en`` (8,594 ps) and
+  1.9 ns inside the slice. Each level's own constraints allow ``scan_en``
+  the period past its input delay, which together exceed it; sign-off of
+  each level alone passes. The scan enable's distribution needs a tree at both
+  levels, or a budget split between them.
+- ``func`` setup in flat timing is +4.3 ps where the top's sign-off, timing
+  the slices by their views, reads −24.7 ps at ``u_slice0/map_cur_blade[5]``.
+- The slices' registers sit −1.7 to +10.4 ps from the top's mean at SS and
+  +26.8 to +50.2 ps at FF.
+
+Sign-off ended ``SIGNOFF FAIL comacchio_lb (not signed off): 25 passed;
+failed: rtl, slack, levels, record``, with DRC (252 of 1,260 windows,
+147,647 markers in 15 rules that stock blocks break too) after 1,551 s,
+clocks, and mutants (86.7% and 90.0%) among the passes; ``levels`` fails on
+the slice's report and ``record`` on the figures of 24499c7. Figures: hold
++2.6 ps at FF, 18,580 placed cells, 295,856 um of wire, power 141.4 mW on
+the workload, IR drop 1.67%.
+
+The project's own checks on this assembly (``NUM_CORES=4``):
+``flat-timing`` fails as above; ``flat-timing-setup-case`` passes (with the
+clock gates held closed in shift mode, flat timing fails on
+``check_setup``), ``flat-timing-case`` passes, ``check-scan-comacchio_lb``
+passes (21 of 21 chains, 24,082 scan flops with 246 spares),
+``check-physical-comacchio_lb`` passes (6.2% SLVT, every register clock pin
+with a rising arrival in both modes) and ``check-fourstate`` passes (0
+unknown outputs). ``make pictures`` made the pictures in ``runs/`` from
+this clone.
