@@ -261,9 +261,10 @@ Top of 33015d9 on the slice of ``lay3`` (6 threads)
 
 Started at 04:17 on the slice's views of 1390646, whose Liberty and LEF
 files are the same as 904d631's (same MD5 sums). The clone moved to
-33015d9 while the top was in its tree stage, before any stage that the
-commit changes (the hold stage and the wires stage's shift SDC) had
-started. Synthesis to GDS in 111 minutes: global route −13.0 ps setup and
+33015d9 while the top was in its global route stage, before any stage that
+the commit changes (the hold stage and the wires stage's shift SDC) had
+started, and to 904d631, which changes only the slice's threshold stage,
+during its routing. Synthesis to GDS in 111 minutes: global route −13.0 ps setup and
 +7.1 ps hold; routing 804 s to 0 violations; the ECO rounds +10.1 ps and
 +12.6 ps after repair, with no legalization failure; the wires stage's
 shift-mode hold +10.0 ps; the hold stage 18 hold buffers, 36 nets routed
