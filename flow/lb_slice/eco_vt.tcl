@@ -205,25 +205,6 @@ if {[llength $unrouted]} {
   }
 }
 check_placement
-
-# SUPPLIES OF LATE CELLS
-# global_connect skips dont_touch cells, so the ECO stage's input leaf delay
-# cells, made dont_touch for its repairs, reached sign-off with their VDD and
-# VSS on no net (22 pins; the grid check failed and IR drop could not count
-# their current). Any cell with an open supply pin is connected here.
-set opened {}
-foreach inst [$block getInsts] {
-  foreach it [$inst getITerms] {
-    if {[[$it getMTerm] getSigType] in {POWER GROUND} && [$it getNet] eq "NULL"} {
-      lappend opened [list $inst [$inst isDoNotTouch]]
-      break
-    }
-  }
-}
-foreach item $opened { [lindex $item 0] setDoNotTouch 0 }
-global_connect
-foreach item $opened { [lindex $item 0] setDoNotTouch [lindex $item 1] }
-puts "VT: supplies connected on [llength $opened] cells"
 write_db $::env(RESULT_DIR)/6_vt_unfilled.odb
 
 # FILL

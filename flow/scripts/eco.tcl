@@ -107,6 +107,7 @@ proc leaf_registers {buffer} {
 }
 set mean [register_clock_mean max]
 set delayed 0
+set leaf_cells {}
 foreach buffer [$block getInsts] {
   if {![string match input_clock_* [$buffer getName]] || [string match *_delay* [$buffer getName]]} continue
   set pins [leaf_registers $buffer]
@@ -116,13 +117,20 @@ foreach buffer [$block getInsts] {
   if {$earliest >= $mean - $port_early} continue
   set need [expr {min($mean - $port_aim - $earliest, $mean + $port_aim - $latest)}]
   set cells [delay_pin [$buffer findITerm A] $need [$buffer getName]_eco_delay]
-  # The repairs below leave the leaf's buffer and delay cells alone
-  set_dont_touch [get_cells [list [$buffer getName] [$buffer getName]_eco_delay_*]]
+  lappend leaf_cells [$buffer getName] [$buffer getName]_eco_delay_*
   puts [format "ECO: %s registers %.1f to %.1f ps against a mean of %.1f ps, %d delay cells for %.1f ps" \
     [$buffer getName] $earliest $latest $mean $cells $need]
   incr delayed
 }
 puts "ECO: $delayed input leaves delayed"
+# The repairs below leave the leaves' buffers and delay cells alone. Their
+# supplies are connected first, since global_connect skips dont_touch cells:
+# connected later, the delay cells reached sign-off with VDD and VSS on no
+# net, and the grid and IR checks failed.
+if {$delayed} {
+  global_connect
+  set_dont_touch [get_cells $leaf_cells]
+}
 # The changed clock nets lose their extracted wires and take estimates for
 # the repairs below; the vt stage reads the routed result.
 if {$delayed} {
