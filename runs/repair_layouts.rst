@@ -347,3 +347,17 @@ passes (21 of 21 chains, 24,082 scan flops with 246 spares),
 with a rising arrival in both modes) and ``check-fourstate`` passes (0
 unknown outputs). ``make pictures`` made the pictures in ``runs/`` from
 this clone.
+
+Supply connection moved into the ECO (be1a5e7)
+----------------------------------------------
+
+The threshold stage's connection of open supply pins (904d631) mended in a
+later stage what the ECO stage caused: it made its delay cells dont_touch
+before any ``global_connect``. The ECO now connects them before it makes
+them dont_touch, and the threshold stage is back to its 1390646 form. In
+``lay3`` the ECO, threshold, final and view stages ran again at be1a5e7:
+the same 8 input leaves delayed, the same 39 hold buffers, the threshold
+stage again at setup +2.0 ps and hold −0.5 ps, and the slice's Liberty and
+LEF views came out with the same MD5 sums as at 904d631, so the top of
+33015d9 stands on them. Sign-off was not run again on this slice; the
+figures above are those of 904d631.

@@ -27,12 +27,14 @@ fixes that the layouts below found. **No layout of the head is signed off at bot
 levels.** Both levels were laid out again as trials at six threads
 (`runs/repair_layouts.rst`):
 
-- **Slice, 904d631** (clone `lay3`; its files are the head's): sign-off
+- **Slice, 904d631** (clone `lay3`): sign-off
   passes 26 checks, among them clocks (port skew figure 38.0 ps), routing, DRC, LVS, equivalence, the RTL comparison, power
   (28.99 mW) and IR drop (0.49%), and fails `slack` on hold at FF by
   0.8 ps on two endpoints (`map_prev_blade[6]` to `prev_s4[6]`, in `func`
   and `shift`); setup +2.0 ps. `--record` wrote its figures to
-  `runs/signoff.csv`.
+  `runs/signoff.csv`. At the head (be1a5e7) the ECO connects its delay
+  cells' supplies itself; rerun there, the slice's views came out
+  identical, and sign-off was not run again.
 - **Top of 33015d9 on that slice** (clone `lay3`): sign-off passes
   parasitics, routing, LVS, the grid, IR drop, power, equivalence,
   crossings, the bench, coverage, gate-level simulation and the constraint
