@@ -62,16 +62,27 @@ set_output_delay {*}$bus -max 1250 [get_ports {scan_out[20]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[20]}]
 
 # With scan_en held low nothing samples scan_in, and scan_out only shows a
-# functional flip-flop that the tester ignores. Both are cut in this mode and
-# timed in shift mode. The delays above only give the ports their clock.
-set_false_path -from [get_ports scan_in*]
+# functional flip-flop that the tester ignores; both are timed in shift mode.
+# Here scan_in is bounded at one shift period, so that the chains' first
+# scan inputs stay constrained endpoints (cut, they were the 21 unconstrained
+# endpoints that flat timing's check_setup found), and its hold is cut.
+# scan_out is cut. The delays above give the ports their clock.
+set_max_delay 10000 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # rst_n and hresetn are asynchronous and reach only the first stage of their
-# reset synchronizers. Each wire is bounded at one period of its own clock.
+# reset synchronizers. Each wire is bounded at one period of its own clock,
+# from an input delay of 0 on that clock: without one the bound timed
+# nothing, and check_setup found both ports and both first stages
+# unconstrained. Hold has no meaning for an asynchronous input sampled by a
+# synchronizer and is cut.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every path between clk and hclk ends on the first stage of an lb_sync or on a
