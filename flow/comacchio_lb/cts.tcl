@@ -111,6 +111,7 @@ proc relocate_clock_leaves {} {
   # buffer of its own beside it.
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set isolated 0
+  set isolated_pins {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -124,11 +125,44 @@ proc relocate_clock_leaves {} {
       if {[[[$pin getInst] getMaster] isBlock]} continue
       lassign [$pin getAvgXY] found x y
       if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) < 40.0} continue
-      insert_buffer_before $block $master clock_local_$isolated [list $pin] $net $x $y
+      set buffer [insert_buffer_before $block $master clock_local_$isolated [list $pin] $net $x $y]
+      lappend isolated_pins [list $buffer $pin]
       incr isolated
     }
   }
   puts "Registers far from their clock driver given a buffer of their own: $isolated"
+
+  # Behind a buffer of its own, such a register sits one buffer deeper than
+  # the other sinks of its net. In the top of 33015d9, clock_local_3 left
+  # u_map_path.map_cur_blade[5] 65 ps after the registers' mean at SS, and
+  # its path to u_slice0 missed setup by 24.7 ps by the slices' views, and
+  # the outside budget by 86 ps in flat timing. Each such buffer is fed from
+  # its net or from one of the two nets above it, through buffers only,
+  # whichever brings its register nearest the mean.
+  foreach entry $isolated_pins {
+    lassign $entry buffer pin
+    set input [$buffer findITerm A]
+    set first [$input getNet]
+    set candidates [list $first]
+    foreach ancestor [lrange [clock_ancestors $first] 0 1] { lappend candidates [lindex $ancestor 0] }
+    set register [$pin getInst]
+    set best $first
+    set best_offset 1e9
+    foreach candidate $candidates {
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set offset [expr {[get_property [sta_pin $register CLK] arrival_max_rise] - [register_mean]}]
+      if {abs($offset) < abs($best_offset)} {
+        set best $candidate
+        set best_offset $offset
+      }
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "%s fed from %s (%d candidates): %s %.1f ps from the mean" [$buffer getName] [$best getName] \
+      [llength $candidates] [$register getName] $best_offset]
+  }
 }
 
 # PORT REGISTERS AT THE MEAN
@@ -355,6 +389,144 @@ proc trim_tree {} {
   }
 
   align_port_registers
+  scan_enable_tree
+}
+
+# SCAN ENABLE TREE
+# Electrical repair at placement buffers the scan enable's net, which
+# reaches every scan enable and clock gate test enable of the top and the
+# four slices' scan_en pins, as one chain of placed buffers: in the top of
+# 33015d9 about 60 deep (place6096 down to place60xx), each driving 20 to
+# 57 pins, and 4.1 ns at SS from the port's buffer to u_slice0/scan_en.
+# With the 4 ns input delay and the slice's own 1.9 ns, flat timing missed
+# the 10 ns shift period by 535 ps. The chain is replaced by a tree: the
+# pins are split by recursive bisection at the median of the longer side
+# into groups of at most scan_leaf_fanout, each driven by a buffer at the
+# group's centroid, and those buffers again in groups of at most
+# scan_branch_fanout, up to the net of the port's input buffer. A centroid
+# over the slice column or an SRAM moves out of it sideways, since the
+# channels between the slices hold no rows.
+set scan_leaf_fanout 16
+set scan_branch_fanout 6
+
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+# A point moved out of the slice column (to its nearer side) and out of the
+# SRAMs (to their west side), 2 um clear
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$inst getMaster] getName] eq "lb_slice"} {
+      if {![llength $column]} { set column $edges }
+      lassign $column x0 y0 x1 y1
+      set column [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      lappend boxes $edges
+    }
+  }
+  set clear [expr {2 * $dbu}]
+  lassign $column x0 y0 x1 y1
+  if {$x > $x0 - $clear && $x < $x1 + $clear && $y > $y0 - $clear && $y < $y1 + $clear} {
+    set x [expr {$x1 - $x < $x - $x0 ? $x1 + $clear : $x0 - $clear}]
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $clear && $x < $x1 + $clear && $y > $y0 - $clear && $y < $y1 + $clear} {
+      set x [expr {$x0 - $clear}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  # The tree hangs from the port's input buffer
+  set root $port_net
+  set loads [lmap it [$port_net getITerms] { if {[$it isOutputSignal]} continue; set it }]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set root [[[lindex $loads 0] getInst] findITerm Y]
+    set root [$root getNet]
+  }
+  # The placed buffers below it and the pins that they reach
+  set sinks {}
+  set buffers {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} continue
+      set inst [$it getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $it
+      }
+    }
+  }
+  set nets {}
+  foreach inst $buffers { lappend nets [[$inst findITerm Y] getNet] }
+  foreach it $sinks { $it disconnect }
+  foreach inst $buffers { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+  puts "Scan enable: [llength $buffers] placed buffers removed, [llength $sinks] pins"
+
+  set items {}
+  foreach it $sinks {
+    lassign [$it getAvgXY] found x y
+    lappend items [list $x $y $it]
+  }
+  set db [ord::get_db]
+  set level 0
+  while {1} {
+    set limit [expr {$level == 0 ? $::scan_leaf_fanout : $::scan_branch_fanout}]
+    if {$level > 0 && [llength $items] <= $limit} break
+    set master [$db findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]]
+    set next {}
+    set index 0
+    foreach group [bisect $items $limit] {
+      set name scan_enable_${level}_$index
+      set net [odb::dbNet_create $block ${name}_net]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y pin
+        $pin connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [clear_of_macros [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    puts "Scan enable: level $level, $index buffers ([$master getName]) for [llength $items] pins"
+    set items $next
+    incr level
+  }
+  foreach item $items { [lindex $item 2] connect $root }
+  puts "Scan enable: [llength $items] buffers on [$root getName], $level levels"
 }
 
 source $::env(FLOW_DIR)/$::env(LEVEL)/repair.tcl

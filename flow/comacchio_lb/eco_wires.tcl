@@ -7,7 +7,7 @@
 # 167.5 ps of wire at SS). M6 and M7 have about 0.6 times the resistance of
 # M4 and M5 in the platform's wire model.
 # This stage unroutes the nets that drive a pin over the slew limit, and
-# those with more than 50 ps of wire on a path that misses setup (found by
+# those with more than 25 ps of wire on a path within 5 ps of missing setup (found by
 # eco_wires_nets.tcl in a session of its own, which also writes the SPEF
 # read here), and routes them again globally on M6 and M7 only, and in
 # detail around the wires of every other net, which stay as they are.

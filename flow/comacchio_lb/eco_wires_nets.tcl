@@ -27,7 +27,12 @@ foreach name [slew_violators] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL"} { dict set slow [$net getName] slew }
 }
-dict for {name delay} [slow_wires 0.0 50.0 100] { dict set slow $name setup }
+# Every net with more than 25 ps of wire on a path within 5 ps of missing
+# setup. With the first bound at 50 ps and only failing paths, the top of
+# 33015d9 moved three nets (98 to 150 um each) and went from -59.1 to
+# -24.8 ps; its worst path, u_map_path.map_cur_blade[5] to u_slice0, still
+# ran through five more buffered nets below that bound.
+dict for {name delay} [slow_wires 5.0 25.0 200] { dict set slow $name setup }
 
 set out [open $reports/wires_nets.txt w]
 dict for {name why} $slow { puts $out [list $name $why] }
