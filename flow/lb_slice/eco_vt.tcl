@@ -172,6 +172,71 @@ dict for {name inst} $drivers {
   while {[try_swap $inst 1 min $hold_floor]} {}
 }
 
+# HOLD BUFFERS
+# An endpoint still under the hold target after the swaps (3 ps, for the
+# flat timing's reading of hold inside a block), every cell on its
+# worst path already at the slowest flavor, gets one BUFx2 (about 12 ps at
+# FF, 30 at SS) in front of its pin, where its setup slack can carry that
+# much and more. In the slice of 904d631 two such misses were left
+# (map_prev_blade[6] to prev_s4[6], -0.8 ps at FF in both modes, through
+# three RVT cells) with 58 ps of setup at SS. The buffer stands beside the
+# pin, is legalized with every other cell locked, and both nets are routed
+# again with the slew nets below.
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffer_setup 40.0
+set block [ord::get_db_block]
+set new_nets {}
+set hold_buffers {}
+set index 0
+foreach endpoint [endpoints min $hold_target] {
+  set name [get_full_name $endpoint]
+  set setup [endpoint_slack $endpoint max]
+  set hold [endpoint_slack $endpoint min]
+  if {$setup < $hold_buffer_setup} {
+    puts [format "VT: %s hold %.1f ps left, setup %.1f ps too small for a buffer" $name $hold $setup]
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $endpoint]
+  set net [$db_pin getNet]
+  lappend new_nets [$net getName]
+  set buffer_name vt_hold_$index
+  insert_buffer -buffer_cell $hold_buffer_cell -net [get_nets -of_objects $endpoint] -load_pins [list $endpoint] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # The new buffer is the driver of the endpoint's net now, whatever name
+  # the resizer gave it
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"] 0]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  lappend new_nets [[$db_pin getNet] getName]
+  lappend hold_buffers [$inst getName]
+  lassign [$db_pin getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+}
+if {[llength $hold_buffers]} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $hold_buffers} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED LEGAL}} {
+      lappend statuses $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses { $inst setPlacementStatus $status }
+  global_connect
+  estimate_parasitics -placement
+  read_extracted_wires $::env(RESULT_DIR)/6_vt_before.spef
+  foreach name $hold_buffers {
+    set pin [get_pins $name/Y]
+    set sink [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] 0]
+    puts [format "VT: hold buffer %s before %s: hold %.1f ps, setup %.1f ps" $name [get_full_name $sink] \
+      [get_property $sink slack_min] [get_property $sink slack_max]]
+  }
+}
+puts "VT: [llength $hold_buffers] hold buffers"
+
 foreach swap $swaps { puts "VT: swap [join $swap { }]" }
 puts "VT: [llength $swaps] swaps"
 puts "VT: after: setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
@@ -185,8 +250,13 @@ report_tns -digits 1
 # M6 the one such net of slice_r7 (22 loads) came out at 303 ps, in a trial
 # on the same database.
 report_check_types -max_slew -violators
-set block [ord::get_db_block]
 set unrouted {}
+foreach name $new_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$name ni $unrouted} { lappend unrouted $name }
+}
 foreach name [slew_violators] {
   set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
   if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getName] in $unrouted} continue
