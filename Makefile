@@ -262,12 +262,17 @@ ports-comacchio_lb: repeat-comacchio_lb
 hold-comacchio_lb: ports-comacchio_lb
 	$(call extracted_stage,hold,6_ports_unfilled.odb,eco_hold.tcl,6_hold.odb)
 
-# The slice's last routed database comes from the threshold swaps, the
-# top's from the hold stage on the slices' outputs.
+# Threshold swaps on the top's extracted wires, where the routes of the
+# stages before it left a few picoseconds of setup or hold
+# (flow/comacchio_lb/eco_vt.tcl). No cell moves and no wire changes.
+vt-comacchio_lb: hold-comacchio_lb
+	$(call extracted_stage,vt,6_hold_unfilled.odb,eco_vt.tcl,6_vt.odb)
+
+# Each level's last routed database comes from its threshold swaps.
 FINAL_INPUT_lb_slice      := 6_vt.odb
-FINAL_INPUT_comacchio_lb  := 6_hold.odb
+FINAL_INPUT_comacchio_lb  := 6_vt.odb
 final-lb_slice: vt-lb_slice
-final-comacchio_lb: hold-comacchio_lb
+final-comacchio_lb: vt-comacchio_lb
 
 final-%:
 	@$(STAGE) --name final-$* \

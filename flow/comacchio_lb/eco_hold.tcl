@@ -24,6 +24,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # than the slices' views did in the trial of 5190de9 (u_slice2/req_key[52]
 # +6.3 ps here, -2.8 ps flat at FF), so the slices' clock pins take 12 ps
 # more hold uncertainty in this stage
+# An uncertainty set on a pin replaces the clock's at that pin for both
+# checks, so the pins keep the clock's 25 ps of setup uncertainty: with only
+# -hold given, paths into the slices read setup 25 ps better than sign-off
+# (+0.3 ps here against -24.7 ps in the top of 33015d9).
+set_clock_uncertainty -setup 25 [get_pins u_slice*/clk]
 set_clock_uncertainty -hold 20 [get_pins u_slice*/clk]
 
 # Hold at the scan enables and on the shift paths is repaired here too, with

@@ -1,0 +1,175 @@
+# THRESHOLD SWAPS ON THE ROUTED TOP
+# After the hold stage the top can miss by a few picoseconds where the
+# routes of the stages before it moved slack: in the top of 33015d9,
+# setup from u_map_path.map_cur_blade[5] to u_slice0 at -24.7 ps, through
+# a line of BUFx2 and BUFx3 cells that repair had sized on estimated wires.
+# This stage swaps cells between the kit's three threshold flavors (SLVT,
+# LVT, RVT), whose layouts share one footprint and pin shapes, so that no
+# cell moves and no wire changes. Each swap is timed on the extracted wires
+# of flow/scripts/eco_spef.tcl (a session of its own, as the sign-off
+# extracts) and kept only if it mends its endpoint without taking the
+# other check's worst slack below its floor, with the procedures of the
+# slice's threshold stage (flow/lb_slice/eco_vt.tcl):
+# - hold misses first: cells on the worst path to a slower flavor;
+# - setup misses: cells on the worst path to a faster flavor.
+# Hold is timed as in the hold stage: the slices by their early views, their
+# clock pins with 12 ps more hold uncertainty, and scan_en from both clocks.
+# Clock cells and the slices stay as they are.
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(RESULT_DIR)/6_hold_unfilled.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_extracted_wires $::env(RESULT_DIR)/6_vt_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+# An uncertainty set on a pin replaces the clock's at that pin for both
+# checks, so the pins keep the clock's 25 ps of setup uncertainty: with only
+# -hold given, paths into the slices read setup 25 ps better than sign-off
+# (+0.3 ps here against -24.7 ps in the top of 33015d9).
+set_clock_uncertainty -setup 25 [get_pins u_slice*/clk]
+set_clock_uncertainty -hold 20 [get_pins u_slice*/clk]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 -add_delay [get_ports scan_en]
+
+# Targets in ps over the limits, and floors that a swap may not break
+set setup_target 5.0
+set hold_target 3.0
+set hold_floor 5.0
+set setup_floor 3.0
+set passes 6
+
+# Times in the constraints' unit, ps
+proc worst {kind} { return [sta::time_sta_ui [sta::worst_slack_cmd $kind]] }
+
+# Flavors, slowest first
+set flavors {R L SL}
+proc flavor_of {cell} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem flavor]} { return [list $stem $flavor] }
+  return {}
+}
+proc swap_to {inst step} {
+  set cell [get_full_name [get_lib_cells -of_objects $inst]]
+  set cell [lindex [split $cell /] end]
+  set parsed [flavor_of $cell]
+  if {$parsed eq ""} { return "" }
+  lassign $parsed stem flavor
+  set at [expr {[lsearch -exact $::flavors $flavor] + $step}]
+  if {$at < 0 || $at >= [llength $::flavors]} { return "" }
+  set target "$stem[lindex $::flavors $at]"
+  set lib_cell [get_lib_cells */$target]
+  if {$lib_cell eq ""} { return "" }
+  return [list $cell $target]
+}
+
+# Cells that drive a pin on the worst path to the endpoint, most delay first
+proc path_cells {endpoint kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -to $endpoint -group_path_count 1] 0]
+  if {$path eq ""} { return {} }
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    # A register's output opens the path, with no point before it
+    if {$previous eq ""} { set previous $arrival }
+    if {[get_property $pin direction] eq "output"} {
+      # A top-level port has no cell to swap
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "" || $db_pin eq "NULL"} {
+        set previous $arrival
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set net [$db_pin getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match "*icg*" $name]} {
+        set previous $arrival
+        continue
+      }
+      if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [get_property $inst ref_name]] || $kind eq "min"} {
+        lappend cells [list $inst [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+proc endpoints {kind target} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 5000 -endpoint_path_count 1 -slack_max $target] {
+    lappend found [get_property $path endpoint]
+  }
+  return $found
+}
+
+proc endpoint_slack {endpoint kind} {
+  return [get_property $endpoint slack_$kind]
+}
+
+# Worst slack of the given kind of the paths through the cell's outputs
+proc through_slack {inst kind} {
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set path [lindex [find_timing_paths -through $outputs -path_delay $kind -group_path_count 1] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+
+# A swap is kept if neither the worst path of the other check through the
+# cell nor the design's worst endpoint falls below that check's floor, or
+# below its own slack where that was already under the floor.
+set swaps {}
+proc try_swap {inst step check floor} {
+  set name [get_full_name $inst]
+  set change [swap_to $inst $step]
+  if {$change eq ""} { return 0 }
+  lassign $change from to
+  set through_before [through_slack $inst $check]
+  set worst_before [worst $check]
+  replace_cell $inst [lindex [get_lib_cells */$to] 0]
+  if {[through_slack $inst $check] < min($floor, $through_before) || [worst $check] < min($floor, $worst_before)} {
+    replace_cell $inst [lindex [get_lib_cells */$from] 0]
+    return 0
+  }
+  lappend ::swaps [list $name $from $to]
+  return 1
+}
+
+puts "VT: before: setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
+
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set count [llength $swaps]
+  # Hold misses: slower flavors along the worst path
+  foreach endpoint [endpoints min $hold_target] {
+    foreach item [path_cells $endpoint min] {
+      if {[endpoint_slack $endpoint min] >= $hold_target} break
+      try_swap [lindex $item 0] -1 max $setup_floor
+    }
+  }
+  # Setup misses: faster flavors along the worst path
+  foreach endpoint [endpoints max $setup_target] {
+    foreach item [path_cells $endpoint max] {
+      if {[endpoint_slack $endpoint max] >= $setup_target} break
+      try_swap [lindex $item 0] 1 min $hold_floor
+    }
+  }
+  puts "VT: pass $pass: [expr {[llength $swaps] - $count}] swaps, setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
+  if {[llength $swaps] == $count} break
+}
+
+foreach swap $swaps { puts "VT: swap [join $swap { }]" }
+puts "VT: [llength $swaps] swaps"
+puts "VT: after: setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+check_placement
+write_db $::env(RESULT_DIR)/6_vt_unfilled.odb
+
+# FILL
+fill_and_connect
+write_db $::env(RESULT_DIR)/6_vt.odb
