@@ -111,7 +111,6 @@ proc relocate_clock_leaves {} {
   # buffer of its own beside it.
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set isolated 0
-  set isolated_pins {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -125,44 +124,11 @@ proc relocate_clock_leaves {} {
       if {[[[$pin getInst] getMaster] isBlock]} continue
       lassign [$pin getAvgXY] found x y
       if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) < 40.0} continue
-      set buffer [insert_buffer_before $block $master clock_local_$isolated [list $pin] $net $x $y]
-      lappend isolated_pins [list $buffer $pin]
+      insert_buffer_before $block $master clock_local_$isolated [list $pin] $net $x $y
       incr isolated
     }
   }
   puts "Registers far from their clock driver given a buffer of their own: $isolated"
-
-  # Behind a buffer of its own, such a register sits one buffer deeper than
-  # the other sinks of its net. In the top of 33015d9, clock_local_3 left
-  # u_map_path.map_cur_blade[5] 65 ps after the registers' mean at SS, and
-  # its path to u_slice0 missed setup by 24.7 ps by the slices' views, and
-  # the outside budget by 86 ps in flat timing. Each such buffer is fed from
-  # its net or from one of the two nets above it, through buffers only,
-  # whichever brings its register nearest the mean.
-  foreach entry $isolated_pins {
-    lassign $entry buffer pin
-    set input [$buffer findITerm A]
-    set first [$input getNet]
-    set candidates [list $first]
-    foreach ancestor [lrange [clock_ancestors $first] 0 1] { lappend candidates [lindex $ancestor 0] }
-    set register [$pin getInst]
-    set best $first
-    set best_offset 1e9
-    foreach candidate $candidates {
-      $input disconnect
-      $input connect $candidate
-      estimate_parasitics -placement
-      set offset [expr {[get_property [sta_pin $register CLK] arrival_max_rise] - [register_mean]}]
-      if {abs($offset) < abs($best_offset)} {
-        set best $candidate
-        set best_offset $offset
-      }
-    }
-    $input disconnect
-    $input connect $best
-    puts [format "%s fed from %s (%d candidates): %s %.1f ps from the mean" [$buffer getName] [$best getName] \
-      [llength $candidates] [$register getName] $best_offset]
-  }
 }
 
 # PORT REGISTERS AT THE MEAN
