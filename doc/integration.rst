@@ -278,22 +278,30 @@ again. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with setup at SS
      - 2,500 - 1,250 - 25 = 1,225 ps
      - 4.0 ns / 0 on ``hclk``
    * - ``rst_n``
-     - at most 840 ps to its synchronizer, without clock latency
+     - at most 840 ps to its synchronizer from an input delay of 0 on
+       ``clk``, without clock latency; hold not timed
      - asynchronous
      - 4.0 ns / 0 on ``clk``
    * - ``hresetn``
-     - at most 2,500 ps to its synchronizer, without clock latency
+     - at most 2,500 ps to its synchronizer from an input delay of 0 on
+       ``hclk``, without clock latency; hold not timed
      - asynchronous
      - 4.0 ns / 0 on ``hclk``
    * - ``scan_in``, ``scan_out`` 0 to 19
-     - not timed (420 ps on ``clk`` only gives them a clock)
+     - ``scan_in`` at most 10 ns, one shift period, from its 420 ps on
+       ``clk``, hold not timed; ``scan_out`` not timed
      -
      - 4.0 ns / 0 on ``clk``
    * - ``scan_in``, ``scan_out`` 20
-     - not timed (1.25 ns on ``hclk``)
+     - as above, from 1.25 ns on ``hclk``
      -
      - 4.0 ns / 0 on ``hclk``
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - held at 0
+     -
+     - 4.0 ns / 0 on ``clk`` and on ``hclk``, at most 10 ns from its
+       clock's edge to every register and clock gate
+   * - ``test_mode``
      - held at 0
      -
      - held at 1

@@ -11,7 +11,8 @@
 # other check's worst slack below its floor, with the procedures of the
 # slice's threshold stage (flow/lb_slice/eco_vt.tcl):
 # - hold misses first: cells on the worst path to a slower flavor;
-# - setup misses: cells on the worst path to a faster flavor.
+# - setup misses: cells on the worst path to a faster flavor;
+# - slice inputs over the top's share of their paths: the same.
 # Hold is timed as in the hold stage: the slices by their early views, their
 # clock pins with 12 ps more hold uncertainty, and scan_en from both clocks.
 # Clock cells and the slices stay as they are.
@@ -155,6 +156,68 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   puts "VT: pass $pass: [expr {[llength $swaps] - $count}] swaps, setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
+  if {[llength $swaps] == $count} break
+}
+
+# SLICE INPUT BUDGET
+# The plan gives the top 440 ps of each path into a slice, from the top's
+# mean register clock arrival to the slice's pin, and only flat timing
+# judges that share: the SDC's 715 ps bound, with the slices' views, holds
+# the whole path. In the assembly of 33015d9 flat timing read up to 532 ps
+# outside on map_cur_blade and map_prev_blade into u_slice0, whose pins lie
+# 300 um from the map registers, and up to 472 ps on cfg_* into u_slice3.
+# Here a pin's share is its late arrival at SS less the mean late clock
+# arrival at the top's registers. Flat timing takes the launching register
+# and the mean midway between early and late, and on the top of 33015d9 it
+# read 26.6 ps more than this measure (map_cur_blade[2] of u_slice0: 532
+# against 505.4 ps), so the target is 405 ps. Cells on the worst path to
+# each slice input over it, the launching register last, go to faster
+# flavors under the hold floor, as for setup.
+set outside_target 405.0
+set clock_mean [register_clock_mean max]
+proc outside_share {pin} {
+  set late -1e9
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set late [expr {max($late, $arrival)}] }
+  }
+  return [expr {$late - $::clock_mean}]
+}
+proc worst_outside {pins} {
+  set worst -1e9
+  set name ""
+  foreach pin $pins {
+    set share [outside_share $pin]
+    if {$share > $worst} {
+      set worst $share
+      set name [get_full_name $pin]
+    }
+  }
+  return [list $worst $name]
+}
+set slice_inputs [get_pins {u_slice*/rst_n u_slice*/req_* u_slice*/map_* u_slice*/cfg_*}]
+puts [format "VT: slice inputs: mean clock %.1f ps, worst outside %.1f ps at %s" $clock_mean {*}[worst_outside $slice_inputs]]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set count [llength $swaps]
+  foreach pin $slice_inputs {
+    if {[outside_share $pin] <= $outside_target} continue
+    foreach item [path_cells $pin max] {
+      if {[outside_share $pin] <= $outside_target} break
+      try_swap [lindex $item 0] 1 min $hold_floor
+    }
+    if {[outside_share $pin] <= $outside_target} continue
+    set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    try_swap [get_cells -of_objects $start] 1 min $hold_floor
+  }
+  set over 0
+  foreach pin $slice_inputs {
+    if {[outside_share $pin] > $outside_target} { incr over }
+  }
+  puts [format "VT: slice inputs, pass %d: %d swaps, %d pins over %.0f ps, worst %.1f ps at %s" $pass \
+    [expr {[llength $swaps] - $count}] $over $outside_target {*}[worst_outside $slice_inputs]]
   if {[llength $swaps] == $count} break
 }
 
