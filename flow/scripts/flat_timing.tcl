@@ -276,6 +276,9 @@ foreach slice $slices {
       [dict get $worst startpoint] [dict get $worst endpoint]] ,]
 
     if {!$check_budgets} continue
+    # In func mode a scan port's only bound is the shift period on scan_in
+    # (a path delay); it carries no functional path and has no budget
+    if {[string match $slice/scan_* $name]} continue
     if {$type ne "check"} {
       fail "$name: the worst path is a $type, not a register to register check"
     } elseif {$outside > $outside_budget} {
