@@ -12,7 +12,7 @@
 # slice's threshold stage (flow/lb_slice/eco_vt.tcl):
 # - hold misses first: cells on the worst path to a slower flavor;
 # - setup misses: cells on the worst path to a faster flavor;
-# - slice inputs over the top's share of their paths: the same.
+# - slice inputs and outputs over the top's share of their paths: the same.
 # Hold is timed as in the hold stage: the slices by their early views, their
 # clock pins with 12 ps more hold uncertainty, and scan_en from both clocks.
 # Clock cells and the slices stay as they are.
@@ -63,9 +63,10 @@ proc swap_to {inst step} {
   return [list $cell $target]
 }
 
-# Cells that drive a pin on the worst path to the endpoint, most delay first
-proc path_cells {endpoint kind} {
-  set path [lindex [find_timing_paths -path_delay $kind -to $endpoint -group_path_count 1] 0]
+# Cells that drive a pin on the worst path to the endpoint (or through the
+# pin, with how -through), most delay first
+proc path_cells {endpoint kind {how -to}} {
+  set path [lindex [find_timing_paths -path_delay $kind $how $endpoint -group_path_count 1] 0]
   if {$path eq ""} { return {} }
   set cells {}
   set previous ""
@@ -218,6 +219,74 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   puts [format "VT: slice inputs, pass %d: %d swaps, %d pins over %.0f ps, worst %.1f ps at %s" $pass \
     [expr {[llength $swaps] - $count}] $over $outside_target {*}[worst_outside $slice_inputs]]
+  if {[llength $swaps] == $count} break
+}
+
+# SLICE OUTPUT BUDGET
+# The same share holds on each path out of a slice, from the slice's output
+# pin to the top's capturing register. The SDC bounds the whole path by
+# 715 ps, and the slices' views carry their real output times (60 to 95 ps
+# inside at SS, not the 250 ps budget), so the top's sign-off lets the top's
+# half grow past 440 ps: in the top of 3ae60a7 flat timing read up to 496 ps
+# on rsp_* of u_slice3, whose paths to u_return pass two hold buffers that
+# the early repair left and that now have 90 ps of hold slack at FF.
+# Here a pin's share is the SDC's 690 ps (715 ps less the 25 ps of
+# uncertainty) less the path's setup slack and the pin's late arrival, plus
+# the mean late register clock arrival: the capturing register's D arrival
+# and setup time against its clock's offset from the mean. On the top of
+# 3ae60a7 flat timing read at most 2.2 ps more than this measure on any
+# slice output (u_slice2/rsp_valid: 396 against 393.8 ps), and up to 44 ps
+# less, so the target is 430 ps. Cells on the worst path from each slice
+# output over it go to faster flavors under the hold floor, the capturing
+# register last.
+set output_target 430.0
+set boundary_bound 690.0
+proc output_share {pin} {
+  set late -1e9
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set late [expr {max($late, $arrival)}] }
+  }
+  return [expr {$::boundary_bound - [get_property $pin slack_max] - $late + $::clock_mean}]
+}
+proc worst_output {pins} {
+  set worst -1e9
+  set name ""
+  foreach pin $pins {
+    set share [output_share $pin]
+    if {$share > $worst} {
+      set worst $share
+      set name [get_full_name $pin]
+    }
+  }
+  return [list $worst $name]
+}
+# Each pass moves a cell one flavor, and the paths out of u_slice3 still
+# gained 2 to 3 ps a pass at the sixth on the top of 3ae60a7
+set output_passes 12
+set slice_outputs [get_pins {u_slice*/rsp_* u_slice*/evt_*}]
+puts [format "VT: slice outputs: worst share %.1f ps at %s" {*}[worst_output $slice_outputs]]
+for {set pass 1} {$pass <= $output_passes} {incr pass} {
+  set count [llength $swaps]
+  foreach pin $slice_outputs {
+    if {[output_share $pin] <= $output_target} continue
+    foreach item [path_cells $pin max -through] {
+      if {[output_share $pin] <= $output_target} break
+      try_swap [lindex $item 0] 1 min $hold_floor
+    }
+    if {[output_share $pin] <= $output_target} continue
+    set path [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    try_swap [get_cells -of_objects $end] 1 min $hold_floor
+  }
+  set over 0
+  foreach pin $slice_outputs {
+    if {[output_share $pin] > $output_target} { incr over }
+  }
+  puts [format "VT: slice outputs, pass %d: %d swaps, %d pins over %.0f ps, worst %.1f ps at %s" $pass \
+    [expr {[llength $swaps] - $count}] $over $output_target {*}[worst_output $slice_outputs]]
   if {[llength $swaps] == $count} break
 }
 
