@@ -366,8 +366,9 @@ between the levels' mean clock arrivals, which the top's tree holds within
   these bounds off and judges every slice port path against the period. It
   is the check that counts.
 
-Measured by flat timing of the clean build of 24499c7, over the four slices,
-at SS for the shares and at FF for hold:
+Measured by flat timing of the layout of e43b385 on the slice of 5c950b7
+(``runs/repair_layouts.rst``), over the four slices, at SS for the shares
+and at FF for hold:
 
 .. list-table::
    :header-rows: 1
@@ -377,46 +378,46 @@ at SS for the shares and at FF for hold:
      - worst inside (of 250 ps)
      - worst hold
    * - ``req_*``
-     - 330 ps
-     - 192 ps
-     - +14.5 ps
+     - 338 ps
+     - 196 ps
+     - +13.0 ps
    * - ``map_*``
-     - 388 ps
-     - 190 ps
-     - +51.5 ps
+     - 410 ps
+     - 186 ps
+     - +14.7 ps
    * - ``cfg_*``
-     - 439 ps
-     - 189 ps
-     - +70.2 ps
+     - 428 ps
+     - 179 ps
+     - +47.6 ps
    * - ``rst_n``
-     - 152 ps
-     - 190 ps
-     - +40.1 ps
+     - 227 ps
+     - 154 ps
+     - +37.2 ps
    * - ``rsp_valid``, ``rsp_blade``, ``rsp_hit``
-     - 427 ps
-     - 108 ps
-     - +6.9 ps
+     - 411 ps
+     - 100 ps
+     - +66.6 ps
    * - ``rsp_ready``
-     - 287 ps
-     - 145 ps
-     - +42.6 ps
+     - 316 ps
+     - 128 ps
+     - +91.9 ps
    * - ``evt_*``
-     - 438 ps
-     - 125 ps
-     - +34.5 ps
+     - 419 ps
+     - 177 ps
+     - +93.6 ps
 
-Flat timing closed on the clean build of 24499c7, of the RTL before the
-repairs: ``func`` setup +5.8 ps at SS and hold +4.3 ps at FF, and every slice
-port path within its budgets. Its ``shift`` figures (hold +6.9 ps at FF) were
-taken with ``scan_en`` held at 1, which closes every clock gate to the timer,
-and cover only the ungated registers; the shift constraints now time
-``scan_en`` as an input, and flat timing fails on any register that
-``check_setup`` finds unclocked. No layout of the head has closed flat timing
-yet (``README.md``, Status). The ``cfg_*`` and ``evt_*`` paths leave 1 and 2 ps of their
-440 ps outside, because the top's flow holds only each whole path to 715 ps.
+Flat timing closes on that layout in both modes at both corners: ``func``
+setup +4.3 ps at SS and hold +3.2 ps at FF, ``shift`` setup +388.8 ps at SS
+and hold +3.2 ps at FF, and every slice port path within its budgets. The
+shift constraints time ``scan_en`` as an input, so the clock passes the
+clock gates, and flat timing fails on any register that ``check_setup``
+finds unclocked. The top's flow holds only each whole path to 715 ps; the
+top's threshold stage (``flow/comacchio_lb/eco_vt.tcl``) takes the cells
+of paths over the top's share to faster flavors, which brought the paths
+out of ``u_slice3`` from 496 ps to 411 ps.
 The slice's views limit the slew at each input pin to 60 ps (50 ps at
-``clk``), which a chip or top that drives a slice must meet; the clean build's
-top reaches 58.2 ps at most.
+``clk``), which a chip or top that drives a slice must meet; sign-off's
+electrical check of the top of e43b385 passes on them.
 
 Resets
 ------
@@ -490,6 +491,11 @@ Full scan covers every flip-flop except the synchronizer stages, in 21 chains.
 ``scan_en`` selects shift in every chain and opens every clock gate.
 ``test_mode`` is static during test. Both clocks run at 10 ns (100 MHz) in
 shift, since chain 20 is on ``hclk``. No chain crosses clock domains.
+At the top, ``scan_en`` reaches its registers, its clock gates and the
+slices' pins through a buffer tree that the top's tree stage builds
+(``flow/comacchio_lb/cts.tcl``; 340 buffers in four levels in the layout of
+e43b385), and flat timing of that layout meets the 10 ns shift bound with
+at least 388.8 ps to spare at SS (its worst shift-mode setup slack).
 
 .. list-table::
    :header-rows: 1
@@ -733,9 +739,10 @@ late view alone (``runs/views_r1.rst``).
 Known limits and open misses
 ----------------------------
 
-No layout of the head is signed off at both levels; ``signoff/pending``
-lists each check that fails on the trial layouts of
-``runs/repair_layouts.rst``. The clean build's slice ended at 53.5%
+The layout of the head's files (slice 5c950b7, top e43b385,
+``runs/repair_layouts.rst``) is signed off at both levels with
+``signoff/pending`` empty, and flat timing closes on it; it was built stage
+by stage in one clone, not from one clean build. The clean build's slice ended at 53.5%
 utilization, inside the planned 52 ± 3%, with 1,092 hold buffers, and its
 top held 3,888 (``runs/clean_24499c7.rst``).
 
@@ -761,13 +768,15 @@ Other limits:
        build
      - ``runs/top_r2.rst``, ``runs/clean_b3273f8.rst``
    * - The top's flow holds each slice port path to 715 ps with the slice's
-       views, not its own 440 ps share, which only flat timing judges.
-     - ``cfg_*`` at 439 ps and ``evt_*`` at 438 ps outside
-     - ``runs/clean_24499c7.rst``
+       views, not its own 440 ps share. The top's threshold stage holds the
+       share by a measure whose offset against flat timing was read on one
+       layout, and flat timing judges it.
+     - ``cfg_*`` at 428 ps and ``evt_*`` at 419 ps outside
+     - ``runs/repair_layouts.rst``
    * - The size limits plan 24,000 cells for the slice and 16,000 for the
-       top. The size check passed on the trial layouts' netlists (slice
-       24,655 synthesized cells, top 12,630); the head's top synthesizes to
-       12,523.
+       top. The size check passed on the netlists of the layouts of
+       ``runs/repair_layouts.rst`` (slice 24,655 synthesized cells, top
+       12,523).
      - 24,655 and 12,523 synthesized cells
      - ``signoff/*.limits.toml``
    * - Mutant survivors. New checks kill top 92 and 105 and slice 11, 19,

@@ -944,3 +944,25 @@ files the run used.
      - 0 (routing), DRC pass
      - 124,851 (die)
      - repair_layouts.rst
+   * - repair_layouts (lay3)
+     - lb_slice
+     - 3e9bb86 to routing, 1390646 and be1a5e7 ECO, 5c950b7 from the threshold stage
+     - GDS and sign-off: SIGNOFF PASS (28 checks); ``--record``
+     - +2.0
+     - 0.0
+     - +2.9
+     - 
+     - 0 (routing), DRC pass
+     - 19,712 (die)
+     - repair_layouts.rst
+   * - repair_layouts (lay3)
+     - comacchio_lb
+     - 1e6187d to the hold stage, e43b385 threshold stage, on the slice above
+     - GDS and sign-off (``--record``): SIGNOFF PASS (28 checks); flat timing passes in ``func`` and ``shift`` at SS and FF
+     - +7.1 (flat +4.3 in ``func``)
+     - 0.0
+     - +7.7 (flat +3.2)
+     - 
+     - 0 (routing), DRC pass
+     - 124,851 (die)
+     - repair_layouts.rst

@@ -345,8 +345,8 @@ clock gates held closed in shift mode, flat timing fails on
 passes (21 of 21 chains, 24,082 scan flops with 246 spares),
 ``check-physical-comacchio_lb`` passes (6.2% SLVT, every register clock pin
 with a rising arrival in both modes) and ``check-fourstate`` passes (0
-unknown outputs). ``make pictures`` made the pictures in ``runs/`` from
-this clone.
+unknown outputs). ``make pictures`` ran in this clone; the pictures in
+``runs/`` are now those of the top of e43b385 below.
 
 Supply connection moved into the ECO (be1a5e7)
 ----------------------------------------------
@@ -361,3 +361,137 @@ stage again at setup +2.0 ps and hold −0.5 ps, and the slice's Liberty and
 LEF views came out with the same MD5 sums as at 904d631, so the top of
 33015d9 stands on them. Sign-off was not run again on this slice; the
 figures above are those of 904d631.
+
+Slice of 5c950b7 (clone ``lay3``, 6 threads)
+--------------------------------------------
+
+The threshold stage of 5c950b7 ends with a hold buffer step: an endpoint
+still under 3 ps of hold with at least 40 ps of setup gets a BUFx2 in front
+of it, legalized with every other cell locked, and its nets are routed
+again with the slew nets. In ``lay3`` only this stage and the ones after it
+ran again (402 s), on the ECO database of 1390646 and be1a5e7. Its log:
+
+.. code-block:: text
+
+   VT: before: setup -13.3 ps, hold -4.5 ps
+   VT: pass 4: 7 swaps, setup 2.0 ps, hold -0.5 ps
+   VT: hold buffer vt_hold_04829 before prev_s4[6]$_DFF_P_/D: hold 11.8 ps, setup 28.9 ps
+   VT: hold buffer vt_hold_14830 before cur_s4[6]$_DFF_P_/D: hold 12.5 ps, setup 27.4 ps
+   VT: 8 hold buffers
+   VT: 55 swaps
+   VT: after: setup 2.0 ps, hold 3.1 ps
+
+The other six buffers went before ``key_s1`` bits 52, 57, 60, 68, 82 and
+83. The first sign-off failed only on the two pending hold rows, with
+nothing failing under them; with the rows gone (7a24bb9),
+``signoff run signoff/lb_slice.toml -j 3`` gave ``SIGNOFF PASS lb_slice: 28
+passed`` (not applicable: lock, frozen, antenna, rebuilt, levels, faults;
+``record`` within 2% of the figures of 904d631). Figures: setup +2.0 ps
+at SS, hold +2.9 ps at FF, shift setup +3.92 ns, port register skew 37.3 ps
+at SS (figure 38.0 ps), clock pin slew 54.1 ps at TT, registers 285.4 ps
+behind the pin at SS, 24,655 synthesized and 26,903 placed cells, 53.8%
+utilization, 338,643 um of wire, power 28.99 mW, IR drop 0.49%, DRC on 45
+of 225 windows with 16,812 markers in rules that stock blocks break too,
+coverage 100% of lines and 98.6% of branches, mutants 100% and 100%.
+A run with ``--record`` on the same build (``-j 8``) gave ``SIGNOFF PASS
+lb_slice: 27 passed`` (``record`` not applicable while it writes) and
+renewed the slice's figures in ``runs/signoff.csv``: hold −0.8 to +2.9 ps,
+the others within 0.1%.
+
+Top of 1e6187d to e43b385 on that slice (clone ``lay3``, 6 threads)
+-------------------------------------------------------------------
+
+The top was laid out again from synthesis on the slice's views of
+5c950b7. A first start at b714eb6 fed each isolated register's clock
+buffer from a net above its own; at the tree stage 430 of 457 port
+registers came more than 20 ps from the mean (worst +68.0 ps) and the SRAM
+taps 80 ps after the address registers at FF (hold −76.2 ps after repair),
+so 1e6187d took that change back and the run started again. The stages up
+to the hold stage ran on the files of 1e6187d, which the later commits
+leave as they are; the threshold stage ran at 3ae60a7 and again at
+e43b385.
+
+- Synthesis: 12,523 cells, the AHB slave's state register in its encoding.
+- Tree stage: the placed ``scan_en`` chain (95 buffers) replaced by a tree
+  of 340 buffers in 4 levels, 16 pins a leaf, clear of the slice column and
+  the SRAMs; worst port register 47.4 ps from the mean here, mended later
+  by the port stage.
+- Global route: setup −27.7 ps, hold −51.5 ps (the gated tree's registers
+  early at FF); routing 671 s to 0 violations.
+- ECO rounds: −77.8 / −55.4 ps to +11.2 / +10.0 ps (467 cells new, moved or
+  resized), then −120.5 / −13.5 ps to +12.6 / +10.1 ps (94 cells).
+- Wires stage: 21 slow nets on M6 and M7; shift-mode hold −67.9 ps, −28.5
+  ps with the clock gate enable nets kept free, +10.1 ps with every net
+  free. Channel repeaters: 5. Port stage: 0 of 457 port registers over 42
+  ps, worst −26.1 ps from the mean. Hold stage: 0 hold buffers, hold +6.7
+  ps by the slices' early views.
+- Threshold stage (e43b385):
+
+.. code-block:: text
+
+   VT: before: setup 4.9 ps, hold 6.7 ps
+   VT: pass 1: 1 swaps, setup 7.1 ps, hold 6.7 ps
+   VT: slice inputs: mean clock 461.7 ps, worst outside 480.6 ps at u_slice3/cfg_aging_interval[0]
+   VT: slice inputs, pass 2: 0 swaps, 2 pins over 405 ps, worst 427.7 ps at u_slice3/cfg_aging_interval[0]
+   VT: slice outputs: worst share 518.8 ps at u_slice3/rsp_valid
+   VT: slice outputs, pass 8: 0 swaps, 1 pins over 430 ps, worst 430.4 ps at u_slice3/rsp_blade[1]
+   VT: 139 swaps
+   VT: after: setup 7.1 ps, hold 6.7 ps
+
+At 3ae60a7, without the output pass (67 swaps), sign-off failed only on
+pending rows with nothing under them (``slack``, ``levels``, ``rtl``) and
+``record``, and flat timing failed nine slice outputs over their 440 ps
+share, the worst ``u_slice3/rsp_blade[1]`` at 496 ps: its path to
+``u_return.return_blade_q[1]`` ran through two hold buffers that the wires
+stage's shift-mode repair had left, with 90 ps of hold slack at FF by now.
+The output pass of e43b385 takes those cells to faster flavors. The stage
+times hold in ``func`` only; a probe session with the shift SDC on the
+same extracted wires read shift-mode hold +6.7 ps on the databases before
+and after the output pass, and sign-off's shift-mode hold passes.
+
+Sign-off (``signoff run signoff/comacchio_lb.toml -j 8 --record``, with
+``signoff/pending`` empty): ``SIGNOFF PASS comacchio_lb: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, faults, record``. Figures:
+setup +7.1 ps at SS, hold +7.7 ps at FF, shift setup +388.8 ps, port
+register skew 25.7 ps at SS and 36.5 ps at FF in ``func`` (at most 42),
+clock pin slew 58.3 ps at TT, 19,776 placed cells, 303,878 um of wire,
+power 141.7 mW on the workload with the slices and SRAMs, IR drop 1.67%,
+DRC on 252 of 1,260 windows with 149,892 markers in 15 rules that stock
+blocks break too, coverage 99.6% and 99.0%, mutants 86.7% and 90.0%.
+
+Flat timing (``make flat-timing NUM_CORES=4``) passes in both modes at both
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS at SS
+     - hold WNS at FF
+     - setup WNS at FF
+     - hold WNS at SS
+   * - ``func``
+     - +4.3 ps (TNS 0)
+     - +3.2 ps
+     - +168.9 ps
+     - +21.4 ps
+   * - ``shift``
+     - +388.8 ps (TNS 0)
+     - +3.2 ps
+     - +581.8 ps
+     - +21.4 ps
+
+Of the 676 timed slice port paths in ``func``, the worst outside share is
+428 ps (``u_slice3/cfg_aging_interval[0]``) and the worst inside share
+196 ps; the slices' registers sit −10.6 to +9.8 ps from the top's mean at
+SS and +9.9 to +25.6 ps at FF. The project's own checks on this assembly
+(``NUM_CORES=4``) pass: ``flat-timing-setup-case``, ``flat-timing-case``,
+``check-physical-comacchio_lb`` (6.9% SLVT), ``check-scan-comacchio_lb``
+(21 of 21 chains, 24,082 scan flops with 248 spares) and
+``check-fourstate`` (0 unknown outputs). ``make pictures`` made the
+pictures in ``runs/`` from this clone.
+
+Neither level was built from one ``make signoff`` on a clean checkout:
+each stage's stamp holds the content of its inputs and the thread count,
+and the clone ran again only the stages whose inputs changed, as listed
+above.
