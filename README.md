@@ -45,7 +45,10 @@ layout:
   and 196 ps).
 
 The project's own checks (scan shift, four-state, physical, flat timing and
-their bad-input cases) pass on that assembly. Neither level was built from
+their bad-input cases) pass on that assembly. The repairs went into this new
+layout of both levels, not into an ECO of an earlier one, so no ECO script,
+patch or metal change of an earlier layout was written; the ECO stages that
+the flow runs on its own routed databases are part of every build. Neither level was built from
 one `make signoff` on a clean checkout: the clone ran again only the stages
 whose inputs changed between the commits named in the run record, as the
 stages' stamps decide.
