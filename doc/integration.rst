@@ -741,8 +741,8 @@ Known limits and open misses
 
 The layout of the head's files (slice 5c950b7, top e43b385,
 ``runs/repair_layouts.rst``) is signed off at both levels with
-``signoff/pending`` empty, and flat timing closes on it; it was built stage
-by stage in one clone, not from one clean build. The clean build's slice ended at 53.5%
+``signoff/pending`` empty, and flat timing closes on it; ``make signoff`` on
+a clean clone rebuilt it with the same databases (``runs/clean_631cf9f.rst``). The clean build's slice ended at 53.5%
 utilization, inside the planned 52 ± 3%, with 1,092 hold buffers, and its
 top held 3,888 (``runs/clean_24499c7.rst``).
 

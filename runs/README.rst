@@ -966,3 +966,14 @@ files the run used.
      - 0 (routing), DRC pass
      - 124,851 (die)
      - repair_layouts.rst
+   * - clean_631cf9f
+     - both
+     - e43b385 (checkout 631cf9f before sign-off)
+     - ``make signoff NUM_CORES=6`` on a fresh clone: every stage database as in ``lay3``; SIGNOFF PASS at both levels (28 and 29 checks), FLAT TIMING PASS; ``check-cases`` failed on a crash in the physical case's input generator, mended after the run
+     - slice +2.0, top +7.1 (flat +4.3)
+     - 0.0
+     - slice +2.9, top +7.7 (flat +3.2)
+     - 
+     - 0 (routing), DRC pass
+     - 124,851 (top die)
+     - clean_631cf9f.rst

@@ -8,7 +8,10 @@ odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
 
 # Every logic cell takes its SLVT twin, which puts the level far over the
-# SLVT share that the physical check allows
+# SLVT share that the physical check allows. The flow marks some cells
+# dont_touch (spare cells, the ECO's delay cells), and ODB refuses to swap
+# those (ODB-0368, an abort); this copy of the database is only a bad input,
+# so the mark is cleared first.
 swapped = 0
 for inst in block.getInsts():
     name = inst.getMaster().getName()
@@ -16,7 +19,11 @@ for inst in block.getInsts():
     if not match:
         continue
     twin = db.findMaster(match.group(1) + "SL")
-    if twin is not None and inst.swapMaster(twin):
+    if twin is None:
+        continue
+    if inst.isDoNotTouch():
+        inst.setDoNotTouch(False)
+    if inst.swapMaster(twin):
         swapped += 1
 
 odb.write_db(db, sys.argv[2])

@@ -48,10 +48,14 @@ The project's own checks (scan shift, four-state, physical, flat timing and
 their bad-input cases) pass on that assembly. The repairs went into this new
 layout of both levels, not into an ECO of an earlier one, so no ECO script,
 patch or metal change of an earlier layout was written; the ECO stages that
-the flow runs on its own routed databases are part of every build. Neither level was built from
-one `make signoff` on a clean checkout: the clone ran again only the stages
-whose inputs changed between the commits named in the run record, as the
-stages' stamps decide.
+the flow runs on its own routed databases are part of every build. `make signoff NUM_CORES=6` on a fresh clone
+of e43b385 (moved to 631cf9f, documents only, before sign-off) rebuilt both
+levels with every stage database the same as in `lay3`, gave SIGNOFF PASS
+at both levels (28 and 29 checks, `record` included) and FLAT TIMING PASS,
+and failed only `check-cases`, whose physical case aborted in the generator
+of its bad input (ODB-0368 on a dont_touch spare cell); the generator is
+mended at the head, and that case then passed alone
+(`runs/clean_631cf9f.rst`).
 
 The clean build of 24499c7 (`runs/clean_24499c7.rst`), of the RTL before
 the repairs, was the last one built from a clean checkout. Its shift-mode
@@ -71,7 +75,7 @@ figures.
 
 | criterion | status | run, commit |
 |---|---|---|
-| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | SIGNOFF PASS at both levels and flat timing closed at SS and FF in `func` and `shift` on the layout of the head's files, built stage by stage in one clone and not from one clean `make signoff` | `repair_layouts` (`lay3`), slice 5c950b7, top e43b385 |
+| 1. SIGNOFF PASS at both levels and flat timing closed at both corners in every mode, from one `make signoff` on a clean checkout | SIGNOFF PASS at both levels and flat timing closed at SS and FF in `func` and `shift`, from one `make signoff` on a clean clone of e43b385; that run failed `check-cases` (a crash in the physical case's input generator, mended after it and passed alone), so `make signoff` has not yet ended clean in one run | `clean_631cf9f`; `repair_layouts` (`lay3`) |
 | 2. every slice port path listed with its slack against its budget and flat, none that passes its budget failing flat | 676 timed slice port paths in `func` listed by `make flat-timing`, each within its budgets (outside at most 428 of 440 ps, inside at most 196 of 250 ps) and none failing flat (worst flat slack of a port path +161.1 ps) | `repair_layouts` (`lay3`), e43b385 |
 | 3. `workload` at least 1,190 Mpps at the fixed latency; `weight_change` keeps sessions opened before the change on their previous blade | 1,190.5 Mpps at 11 cycles in every run; `weight_change` passes | `tb/run.sh`, a2f2578; sign-off's bench check at both levels in `lay3` |
 
@@ -165,10 +169,10 @@ Icarus Verilog 13, KLayout, ImageMagick (pictures only), Python 3 with pytest.
 
 Each is explained in the record named.
 
-- Neither level of the signed-off layout was built from one `make signoff`
-  on a clean checkout (exit criterion 1 asks for one); the clone `lay3`
-  ran again only the stages whose inputs changed
-  (`runs/repair_layouts.rst`).
+- The clean `make signoff` of e43b385 failed `check-cases` on a crash in
+  the physical case's input generator; the mended generator passed alone,
+  and `make signoff` has not been run through again
+  (`runs/clean_631cf9f.rst`).
 - The top's flow bounds each whole slice port path to 715 ps with the
   slices' views, which carry the slices' real times and not their 250 ps
   budget, so only the threshold stage holds the top's 440 ps share, by a
