@@ -21,8 +21,7 @@ for inst in block.getInsts():
     twin = db.findMaster(match.group(1) + "SL")
     if twin is None:
         continue
-    if inst.isDoNotTouch():
-        inst.setDoNotTouch(False)
+    inst.setDoNotTouch(False)
     if inst.swapMaster(twin):
         swapped += 1
 

@@ -44,22 +44,24 @@ layout:
   timed slice port paths within its 440 ps and 250 ps budgets (worst 428
   and 196 ps).
 
-The project's own checks (scan shift, four-state, physical, flat timing and
-their bad-input cases) pass on that assembly. The repairs went into this new
+The project's own checks (scan shift, four-state, physical, and flat timing
+with its bad-input cases) pass on that assembly; the bad-input cases of the
+scan, four-state and physical checks ran in the clean build below. The repairs went into this new
 layout of both levels, not into an ECO of an earlier one, so no ECO script,
 patch or metal change of an earlier layout was written; the ECO stages that
-the flow runs on its own routed databases are part of every build. `make signoff NUM_CORES=6` on a fresh clone
-of e43b385 (moved to 631cf9f, documents only, before sign-off) rebuilt both
-levels with every stage database the same as in `lay3`, gave SIGNOFF PASS
+the flow runs on its own routed databases are part of every build.
+
+`make signoff NUM_CORES=6` on a fresh clone of e43b385 (moved to 631cf9f,
+documents only, before sign-off) rebuilt both levels with every stage
+database the same as in `lay3`, gave SIGNOFF PASS
 at both levels (28 and 29 checks, `record` included) and FLAT TIMING PASS,
 and failed only `check-cases`, whose physical case aborted in the generator
 of its bad input (ODB-0368 on a dont_touch spare cell); the generator is
 mended at the head, and that case then passed alone
 (`runs/clean_631cf9f.rst`).
 
-The clean build of 24499c7 (`runs/clean_24499c7.rst`), of the RTL before
-the repairs, was the last one built from a clean checkout. Its shift-mode
-figures were taken with `scan_en` held at 1 by case analysis, which closes
+The clean build of 24499c7 (`runs/clean_24499c7.rst`) is of the RTL
+before the repairs. Its shift-mode figures were taken with `scan_en` held at 1 by case analysis, which closes
 every clock gate to OpenSTA, and cover only the ungated fifth of the
 registers.
 
